@@ -19,6 +19,8 @@ NUM_ENGINES = 4
 NUM_ENGINES_MIN = 3
 NUM_ENGINES_MAX = 5
 THIS_FRAME_DX = 16
+# Engine 4's group sits above COMMIT, STATUS and FRAMES
+ENGINE_REGISTERS = (0x10, 0x14, 0x18, 0x1C, 0x24)
 OFFSET_LIMIT = 16
 
 KIND_RESIDUAL = 0
@@ -80,9 +82,10 @@ class Config:
             image[0x08 + index] = (self.base0 >> (8 * index)) & 0xFF
             image[0x0C + index] = (self.base1 >> (8 * index)) & 0xFF
         for engine in range(NUM_ENGINES_MAX):
-            image[0x10 + 4 * engine] = (self.engine_enable[engine] & 1) | (self.engine_this_frame[engine] & 1) << 1
-            image[0x11 + 4 * engine] = self.engine_dx[engine] & 0xFF
-            image[0x12 + 4 * engine] = self.engine_dy[engine] & 0xFF
+            base = ENGINE_REGISTERS[engine]
+            image[base] = (self.engine_enable[engine] & 1) | (self.engine_this_frame[engine] & 1) << 1
+            image[base + 1] = self.engine_dx[engine] & 0xFF
+            image[base + 2] = self.engine_dy[engine] & 0xFF
         return image
 
 

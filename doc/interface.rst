@@ -1,0 +1,879 @@
+==============================
+Privas-SCC interface
+==============================
+
+The encoder takes pixels from the capture block on the west edge, reads previous frames from the DRAM
+controller on the north edge, and sends the coded stream to the network packetizer on the east edge.
+Software configures it over the register ring on the south edge. The capture block's write path to DRAM
+passes through the block from west to east. Values are unsigned unless stated.
+
+Ports
+=====
+
+Every data port uses valid and ready. A transfer takes place at a rising clock edge at which both are
+high. The block never drops a valid it has raised before the transfer, except when a core reset cuts
+off ``cs_valid``, and it holds its data stable while it waits. The column "in reset" gives the value of
+an output while the logic behind it is in reset.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 133 MHz (25 MHz in the ``shift`` mode)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in the ``func`` mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, low in the ``func`` mode. Opens the clock gates and makes the reset synchronizers
+       transparent.
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs, low in the RTL until the chains are stitched
+
+Pixel input (core_clk)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 62
+
+   * - Port
+     - Dir
+     - Width
+     - In reset
+     - Function
+   * - ``pix_valid``
+     - in
+     - 1
+     -
+     - a pixel is offered
+   * - ``pix_ready``
+     - out
+     - 1
+     - 0
+     - the encoder takes the pixel
+   * - ``pix_data``
+     - in
+     - 24
+     -
+     - {R[23:16], G[15:8], B[7:0]}
+   * - ``pix_sof``
+     - in
+     - 1
+     -
+     - high with pixel 0 of tile 0 of a frame, low with every other pixel
+   * - ``pix_buffer``
+     - in
+     - 1
+     -
+     - number of the frame buffer (0 or 1) into which the capture block writes this frame. Sampled
+       with the pixel that has ``pix_sof`` high.
+
+Frame memory (core_clk)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 62
+
+   * - Port
+     - Dir
+     - Width
+     - In reset
+     - Function
+   * - ``fm_req_valid``
+     - out
+     - 1
+     - see below
+     - a read request is offered
+   * - ``fm_req_ready``
+     - in
+     - 1
+     -
+     - the controller takes the request
+   * - ``fm_req_addr``
+     - out
+     - 28
+     -
+     - first address, in 128-bit words
+   * - ``fm_req_len``
+     - out
+     - 6
+     -
+     - number of beats, always 48 (one tile)
+   * - ``fm_rsp_valid``
+     - in
+     - 1
+     -
+     - a response beat is offered
+   * - ``fm_rsp_ready``
+     - out
+     - 1
+     - 0
+     - the encoder takes the beat
+   * - ``fm_rsp_data``
+     - in
+     - 128
+     -
+     - response data, beats in request order
+
+Stream output (core_clk)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 62
+
+   * - Port
+     - Dir
+     - Width
+     - In reset
+     - Function
+   * - ``cs_valid``
+     - out
+     - 1
+     - 0
+     - a stream word is offered
+   * - ``cs_ready``
+     - in
+     - 1
+     -
+     - the packetizer takes the word
+   * - ``cs_data``
+     - out
+     - 64
+     -
+     - stream word, first bit of the stream in bit 63
+   * - ``cs_first``
+     - out
+     - 1
+     -
+     - high with the word of a frame header packet
+   * - ``cs_last``
+     - out
+     - 1
+     -
+     - high with the last word of every packet
+
+Pass-through (core_clk)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``thru_in_valid``
+     - in
+     - 1
+     - capture write valid
+   * - ``thru_in_data``
+     - in
+     - 144
+     - capture write data
+   * - ``thru_out_valid``
+     - out
+     - 1
+     - ``thru_in_valid`` delayed by exactly two ``core_clk`` cycles
+   * - ``thru_out_data``
+     - out
+     - 144
+     - ``thru_in_data`` delayed by exactly two ``core_clk`` cycles
+
+The pass-through has no back-pressure and no reset. Its output at edge t+2 equals its input at edge
+t in every cycle, also during and after a reset of either domain. After power-up its outputs are
+unknown until two cycles of ``core_clk`` have passed.
+
+Register ring (ring_clk)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 62
+
+   * - Port
+     - Dir
+     - Width
+     - In reset
+     - Function
+   * - ``ring_in_valid``
+     - in
+     - 1
+     -
+     - a byte is offered by the upstream node
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - 0
+     - the node takes the byte
+   * - ``ring_in_first``
+     - in
+     - 1
+     -
+     - high with byte 0 of a message
+   * - ``ring_in_data``
+     - in
+     - 8
+     -
+     - message byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - 0
+     - a byte is offered to the downstream node
+   * - ``ring_out_ready``
+     - in
+     - 1
+     -
+     - the downstream node takes the byte
+   * - ``ring_out_first``
+     - out
+     - 1
+     -
+     - high with byte 0 of a message
+   * - ``ring_out_data``
+     - out
+     - 8
+     -
+     - message byte
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Function
+   * - ``NUM_ENGINES``
+     - 4
+     - number of match engines, 3 to 5
+   * - ``NODE_ID``
+     - 1
+     - 6-bit node number on the register ring
+
+Frames and pixels
+=================
+
+A frame is W x H tiles of 16x16 pixels, where W is the ``WIDTH`` register and H the ``HEIGHT``
+register (1 to 255, and a value of 0 counts as 1). Pixels arrive tile by tile, tiles in raster order
+(tile n = ty * W + tx), and pixels inside a tile in raster order (p = row * 16 + col). A 1080-line
+frame is padded to 68 tile rows by the capture block.
+
+A frame starts with the pixel that has ``pix_sof`` high. When that pixel is taken, the core latches
+its configuration snapshot (the published copy of the registers that it holds) and samples
+``pix_buffer``. The frame ends after W * H * 256 pixels. If the snapshot has ``ENABLE`` low, the
+frame's pixels are taken and dropped, and nothing is sent for it. If the core holds no published copy
+yet (``STATUS`` bit 1 low, after a core reset), the frame waits with ``pix_ready`` low until the copy
+arrives, and then uses it.
+
+A pixel with ``pix_sof`` low while no frame is open (after a reset, or after a frame has ended) is
+taken and dropped. A pixel with ``pix_sof`` high always starts a new frame. If the previous frame was
+incomplete, its partial tile is dropped, and which of its complete tiles are still sent is free. A
+packet of it may be cut off without ``cs_last``, the new frame's header follows with ``cs_first``
+high, and the new frame has ``PREV_VALID`` low.
+
+Registers
+=========
+
+The registers sit on the ring side. Every register is 8 bits wide at an 8-bit address. Writes go to
+the staged registers, and reads return the staged value, not the published one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5C
+     - block identifier
+   * - 0x01
+     - ``PARAMS``
+     - RO
+     - see bits
+     - [7:4] revision (0 in revision A, 1 in revision B), [3] 0, [2:0] ``NUM_ENGINES``
+   * - 0x02
+     - ``CTRL``
+     - RW
+     - 0x00
+     - [0] ``ENABLE``, [1] ``PALETTE_EN`` (stored and read back in revision A, without effect)
+   * - 0x03
+     - ``WIDTH``
+     - RW
+     - 0x01
+     - frame width in tiles
+   * - 0x04
+     - ``HEIGHT``
+     - RW
+     - 0x01
+     - frame height in tiles
+   * - 0x08 to 0x0B
+     - ``BASE0``
+     - RW
+     - 0
+     - base address of frame buffer 0 in 128-bit words, little-endian (0x08 holds bits 7:0). Bits
+       31:28 are stored and read back but not used.
+   * - 0x0C to 0x0F
+     - ``BASE1``
+     - RW
+     - 0
+     - base address of frame buffer 1, as ``BASE0``
+   * - E + 0
+     - ``ENGe_CTRL``
+     - RW
+     - 0
+     - engine e = 0 to 4 at group address E: [0] ``ENABLE``, [1] ``THIS_FRAME`` (1 current frame at
+       offset (16, 0), 0 previous frame)
+   * - E + 1
+     - ``ENGe_DX``
+     - RW
+     - 0
+     - signed backward x offset of a previous-frame engine, valid from -16 to 16
+   * - E + 2
+     - ``ENGe_DY``
+     - RW
+     - 0
+     - signed backward y offset of a previous-frame engine, valid from -16 to 16
+   * - 0x20
+     - ``COMMIT``
+     - WO
+     -
+     - writing any value publishes all RW registers to the core. Reads return 0.
+   * - 0x21
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``PREV_VALID`` of the last frame the core started coding, [1] the core holds a
+       published copy
+   * - 0x22
+     - ``FRAMES``
+     - RO
+     - 0
+     - frames completely sent since the last core reset, modulo 256
+
+The group address E is 0x10, 0x14, 0x18 and 0x1C for engines 0 to 3, and 0x24 for engine 4, whose group
+would otherwise fall on ``COMMIT``. Engine registers for e at or above ``NUM_ENGINES`` exist and read
+back, but have no effect. Writes to RO registers and to unmapped addresses are ignored, and unmapped
+addresses read 0.
+
+Publication
+-----------
+
+Writing ``COMMIT`` copies the staged registers into a held bank and flips a toggle. The core
+synchronizes the toggle and then captures the bank, so it never sees half a change. The core uses the
+captured copy only from the next frame start on. A publication reaches the core within 4
+``ring_clk`` periods and 4 ``core_clk`` periods after the last byte of the ``COMMIT`` message is
+taken at ``ring_in``. Software therefore writes the registers it wants to change, then ``COMMIT``.
+
+After a ring reset the ring side publishes its defaults once. After a core reset the core asks the
+ring side for a copy, and the ring side publishes its committed bank again (not the staged
+registers). ``STATUS`` bit 1 is low from a core reset until that copy has arrived.
+
+The core sends ``STATUS`` and ``FRAMES`` back to the ring side in the same way every 32 ``core_clk``
+cycles, so a read can lag the core by up to 32 ``core_clk`` and 4 ``ring_clk`` periods. After a ring
+reset alone they read 0 until the next update arrives. ``FRAMES`` is counted in the core, so it then
+shows the count since the last core reset again.
+
+Register ring protocol
+======================
+
+The ring carries messages of three bytes on ``ring_clk``. Byte 0 has the first flag set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - {cmd[1:0], node[5:0]}
+   * - 1
+     - register address
+   * - 2
+     - data. Write data for a write, any value for a read request, the register value for a read
+       response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cmd
+     - Message
+     - Node's action when node equals ``NODE_ID``
+   * - 2'b00
+     - no-op
+     - forwards it unchanged
+   * - 2'b01
+     - write
+     - performs the write and forwards the message unchanged
+   * - 2'b10
+     - read request
+     - forwards it as a read response (cmd 2'b11) with byte 2 replaced by the register value
+   * - 2'b11
+     - read response
+     - forwards it unchanged
+
+Messages for other nodes are forwarded unchanged. The node forwards every message in order, with at
+least one ``ring_clk`` cycle of latency, and sets ``ring_out_first`` on its byte 0. It acts on a
+message only when all three bytes have been taken.
+
+A byte with ``ring_in_first`` high always starts a new message. If it arrives in the middle of a
+message, the partial message is dropped and not forwarded. A byte with ``ring_in_first`` low that
+does not continue a message is dropped. After a ring reset the node drops bytes until one with
+``ring_in_first`` high arrives.
+
+Example: to enable engine 1 at offset (-5, 3) on node 1 and start coding, software sends the writes
+(0x41, 0x14, 0x01), (0x41, 0x15, 0xFB), (0x41, 0x16, 0x03), (0x41, 0x02, 0x01) and then
+(0x41, 0x20, 0x00). A read request (0x81, 0x00, 0x00) comes back as (0xC1, 0x00, 0x5C).
+
+Pixel coding
+============
+
+Color transform and prediction
+------------------------------
+
+Every pixel is transformed modulo 256 to c0 = R - G, c1 = G and c2 = B - G. Each channel is predicted
+from transformed values inside the tile only, never across tiles, with a the left, b the upper and c
+the upper-left neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Prediction
+   * - row 0, col 0
+     - 0
+   * - row 0, col > 0
+     - a
+   * - row > 0, col 0
+     - b
+   * - otherwise
+     - clamp(a + b - c, 0, 255)
+
+The residual r = (value - prediction) mod 256 is kept as a byte. Its signed value is s = r - 256 when
+r >= 128, and s = r otherwise.
+
+Residual classes and extra bits
+-------------------------------
+
+The class k of a signed residual s is 0 when s = 0, and otherwise the bit length of abs(s), from 1
+to 8 (s = -128 has class 8). A residual of class k > 0 is followed by k extra bits, which hold s when
+s > 0 and s + 2^k - 1 otherwise. A decoder reads v and takes s = v - 2^k + 1 when v < 2^(k-1), and
+s = v otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - Class
+     - Extra bits
+   * - -3
+     - 2
+     - 00
+   * - -2
+     - 2
+     - 01
+   * - 2
+     - 2
+     - 10
+   * - 3
+     - 2
+     - 11
+   * - -128
+     - 8
+     - 01111111
+   * - 127
+     - 7
+     - 1111111
+
+Color cache
+-----------
+
+The cache has 256 entries, indexed by the hash
+h = R xor {G[6:0], G[7]} xor {B[5:0], B[7:6]}. Pixel i hits when entry h of pixel i holds its color,
+where the entries have been written by every earlier pixel of the same frame. Every pixel writes its
+color at its hash after its own lookup, whatever its token kind. The cache is empty at the start of
+every frame.
+
+Match engines
+-------------
+
+Engine e has an offset (dx, dy) into the previous frame, or the offset (16, 0) into the current
+frame when ``THIS_FRAME`` is set. The reference of the pixel at absolute position (X, Y) is the pixel
+at (X - dx, Y - dy) of that frame. Engine e is offered for tile (tx, ty) when e < ``NUM_ENGINES``,
+its ``ENABLE`` is set, and
+
+* for a previous-frame engine, ``PREV_VALID`` is set for the frame, -16 <= dx <= 16,
+  -16 <= dy <= 16, and the whole reference tile (16tx - dx to 16tx - dx + 15 across, 16ty - dy to
+  16ty - dy + 15 down) lies inside the frame (0 to 16W - 1, 0 to 16H - 1),
+* for a current-frame engine, tx >= 1.
+
+An offered engine hits pixel p when its reference pixel's 24-bit RGB equals the pixel's.
+
+Previous frame
+--------------
+
+``PREV_VALID`` of frame f is set exactly when all of these hold:
+
+* frame f-1 was coded (its snapshot had ``ENABLE`` set) and all its W * H tiles were taken,
+* no core reset has happened since frame f-1 began,
+* frame f has the same ``WIDTH``, ``HEIGHT``, ``BASE0`` and ``BASE1`` as frame f-1,
+* ``pix_buffer`` of frame f differs from ``pix_buffer`` of frame f-1.
+
+The previous frame is read from the base of the buffer that frame f-1 named, so frame f with
+``pix_buffer`` = 1 reads frame f-1 from ``BASE0``. The decoder follows the flag in the frame header.
+
+Per-pixel choice
+----------------
+
+The state L is the engine chosen for the previous pixel of the tile, or none. It is none at pixel 0
+of every tile. Each pixel takes the first of these that applies:
+
+1. MATCH(L), if L is an engine and engine L hits,
+2. MATCH of the lowest-numbered engine that hits, if any engine hits,
+3. CACHE(h), if the cache hits,
+4. RESIDUAL.
+
+L becomes the chosen engine after a MATCH, and none otherwise. For example, with engines 0 and 2
+both hitting pixels 10 to 20, and only engine 2 hitting pixels 5 to 9, pixels 5 to 20 are all
+MATCH(2).
+
+Tokens and histograms
+---------------------
+
+Token n of a tile is a 48-bit word at word n of the tile's buffer. The tokens are internal, but their
+counts define the codes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:45]
+     - kind. 0 RESIDUAL, 1 CACHE, 2 + e MATCH(e) for e = 0 to 4, 7 reserved for revision B
+   * - [44:37]
+     - cache index h for CACHE, 0 otherwise
+   * - [36:29], [28:21], [20:13]
+     - residual bytes r0, r1, r2, for every kind, because raw tiles need them
+   * - [12:8]
+     - palette index and flag in revision B, 0 in revision A
+   * - [7:0]
+     - 0
+
+Each tile has 35 counts: KIND[0..7], the number of tokens of each kind, and CLASS[ch][0..8] for
+ch = 0, 1, 2, the number of RESIDUAL tokens whose channel ch residual has each class.
+
+Code construction
+=================
+
+The table builder makes one code per tile for each of four alphabets: KIND (8 symbols, counts
+KIND[]) and CH0, CH1, CH2 (9 symbols each, counts CLASS[ch][]). The length limit is 7. Every alphabet
+is built on its own, in these steps.
+
+1. A symbol is used when its count is above 0. With no used symbol all lengths are 0. With exactly
+   one used symbol, its length is 1 and all others are 0.
+2. Otherwise the lengths come from Huffman merging over slots. Slot i starts with weight count[i]
+   and the member set {i} for every used symbol i. Unused symbols have no slot. While more than one
+   slot remains, A is the slot with the smallest weight, ties going to the lower slot number, and B
+   is the smallest of the remaining slots, again ties to the lower number. Every member of A and of B
+   gets 1 added to its length. Slot min(A, B) then holds weight w(A) + w(B) and the members of both,
+   and slot max(A, B) is removed.
+3. Every length above 7 becomes 7. Then, while K, the sum over used symbols of 2^(7 - length), is
+   above 128, the used symbol with the largest length below 7 gets 1 added to its length. Ties go to
+   the highest symbol number.
+4. Canonical codes are assigned, MSB first, in order of (length, symbol). The first code is 0, and
+   each next code is (code + 1) shifted left by the difference of the two lengths.
+
+The tile's payload is
+``sum_k KIND[k] * len_KIND[k] + 8 * KIND[1] + sum_ch sum_k CLASS[ch][k] * (len_CH[ch][k] + k)``
+bits. The tile is sent CODED when its payload is below 6,144 bits, and RAW otherwise.
+
+Examples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Counts
+     - Lengths
+     - Codes
+   * - KIND 150, 40, 40, 20, 6, 0, 0, 0
+     - 1, 3, 2, 4, 4, 0, 0, 0
+     - 0, 110, 10, 1110, 1111
+   * - CH 1, 1, 2, 3, 5, 8, 13, 21, 200
+     - 7, 7, 7, 7, 5, 4, 3, 2, 1
+     - 1111100, 1111101, 1111110, 1111111, 11110, 1110, 110, 10, 0
+   * - CH 0, 5, 0, 0, 0, 0, 0, 0, 0
+     - 0, 1, 0, 0, 0, 0, 0, 0, 0
+     - symbol 1 is 0
+
+In the first example, symbols 1 and 2 tie at 40 after the merge of symbols 4 and 3 (weight 26). The
+lower slot, 1, is merged with slot 3, so symbol 2 gets the shorter code. In the second, Huffman
+merging gives symbols 0 to 3 the lengths 8, 8, 7, 6. After limiting to 7, K is 129, so symbol 3, the
+highest symbol of length 6, goes to 7 and K becomes 128.
+
+Stream format
+=============
+
+The stream is a sequence of packets of 64-bit words. Bits are packed MSB first, so the first bit of
+the stream is ``cs_data[63]`` of the first word. Every packet ends on a word boundary, padded with
+zeros, and its last word has ``cs_last`` high. Before tile 0 of every coded frame comes a frame
+header packet, and then one tile packet per tile in tile order.
+
+A core reset can cut a packet off before its ``cs_last``. The next word after the reset is always a
+frame header with ``cs_first`` high, so a receiver drops any unfinished packet when it sees
+``cs_first``.
+
+Frame header
+------------
+
+The frame header is one word with both ``cs_first`` and ``cs_last`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cs_data`` bits
+     - Field
+   * - [63:48]
+     - sync, 16'h5CC5
+   * - [47:40]
+     - W, the frame width in tiles as used (a ``WIDTH`` of 0 is sent as 1)
+   * - [39:32]
+     - H, the frame height in tiles as used
+   * - [31:16]
+     - frame number, 0 for the first coded frame after a core reset, plus 1 for every coded frame,
+       modulo 2^16
+   * - [8]
+     - ``PREV_VALID``
+   * - [9]
+     - ``PALETTE_EN``, 0 in revision A
+   * - [12:10]
+     - ``NUM_ENGINES``
+   * - [15:13], [7:0]
+     - 0
+
+For example, the first frame after a core reset at 8x4 tiles with four engines has the header
+0x5CC5_0804_0000_1000.
+
+Tile packet
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Field
+     - Bits
+     - Content
+   * - type
+     - 2
+     - 00 RAW, 01 CODED, 10 palette (revision B), 11 reserved
+   * - tx
+     - 8
+     - tile column
+   * - ty
+     - 8
+     - tile row
+
+A RAW tile continues with the 256 residual triples (r0, r1, r2) as bytes in pixel order, 6,162 bits
+in all, which pad to 97 words. A CODED tile continues with these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Field
+     - Bits
+     - Content
+   * - engine e, for e = 0 to ``NUM_ENGINES`` - 1
+     - 14
+     - offered (1), this_frame (1), dx (6), dy (6), two's complement. A current-frame engine sends
+       1, 1, 16, 0. An engine that is not offered sends 14 zeros.
+   * - code lengths
+     - 105
+     - 3 bits each, KIND 0 to 7, CH0 0 to 8, CH1 0 to 8, CH2 0 to 8
+   * - tokens
+     - variable
+     - 256 tokens in pixel order
+
+Each token is its KIND code, followed by
+
+* for CACHE, the 8-bit cache index,
+* for RESIDUAL, for ch = 0, 1, 2, the CHch code of the class k and then its k extra bits,
+* for MATCH, nothing.
+
+A coded tile has at most 18 + 14 x ``NUM_ENGINES`` + 105 + 6,143 bits, so no tile packet is longer
+than 99 words. A palette tile (type 10) is sent only by revision B and only with ``PALETTE_EN`` set,
+and its fields are specified with revision B. Revision A never sends type 10 or 11.
+
+Decoding
+--------
+
+A decoder rebuilds RESIDUAL and RAW pixels from the residuals with the predictor, CACHE pixels from
+its own cache, and MATCH pixels from its copy of the previous decoded frame or from the current frame.
+Every decoded pixel then writes its color into the decoder's cache at its hash. A decoder can start
+at any frame whose header has ``PREV_VALID`` low.
+
+Frame memory
+============
+
+A frame at base B holds its tiles in raster order, 48 words a tile. Tile n starts at word address
+B + 48n, and tile row r occupies words B + 48n + 3r to B + 48n + 3r + 2. In the 384 bits of a tile
+row, pixel i (column i) occupies bits [24i+23:24i] in the ``pix_data`` format, and word 3r + k holds
+row bits [128k+127:128k].
+
+Every request reads one whole tile of the previous frame (address B + 48n, length 48), where B is
+``BASEb`` of the buffer b that the previous frame named. Requests are made only for frames with
+``PREV_VALID`` set and at least one previous-frame engine enabled, and only for tiles inside the frame
+that the window of the current or the next tile can use (the 3x3 tiles around the co-located tile and
+the next column east). The order and timing of the requests are otherwise free. Responses must come
+back in request order. While a request waits for ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len``
+stay stable.
+
+The frame-memory guard tracks the response beats still owed and any request still waiting for
+ready. It is reset only while both resets are low, and it keeps the port consistent across a core
+reset alone as described under Resets.
+
+Resets
+======
+
+A reset of one domain alone leaves the other domain running. No port accepts a transfer while the
+logic behind it is in reset.
+
+Core reset alone
+----------------
+
+``core_rst_n`` is sampled on ``core_clk`` for both assertion and release. Apart from a request that
+was already waiting, no transfer takes place on a ``pix_``, ``fm_`` or ``cs_`` port at the fourth or
+any later edge after ``core_rst_n`` falls, until the reset has ended. Transfers at the first three
+edges complete normally and are counted. The ports open again no earlier than the third edge after
+``core_rst_n`` rises. A core reset alone:
+
+* empties the pipeline and loses the tiles in flight, so the packet being sent is cut off without
+  its ``cs_last``,
+* keeps the registers on the ring side, and the core asks for a fresh published copy,
+* holds ``pix_ready`` low for the reset and for the 256 cycles that clear the cache afterwards,
+* drops pixels until the next pixel with ``pix_sof`` high, whose frame has ``PREV_VALID`` low and
+  frame number 0,
+* restarts the stream with that frame's header, with ``cs_first`` high,
+* restarts ``FRAMES`` at 0,
+* keeps ``fm_req_valid`` high for a request that was waiting when the reset came, until the
+  controller takes it, and raises no new request while the core is in reset,
+* holds ``fm_rsp_ready`` low while the core is in reset. Once the reset ends, it takes and drops
+  exactly the beats still owed, with ``fm_rsp_ready`` high. New requests wait until nothing is owed.
+
+Ring reset alone
+----------------
+
+``ring_rst_n`` is asserted asynchronously and released on the second ``ring_clk`` edge after it
+rises. ``ring_out_valid`` is low from the assertion until the release, and ``ring_in_ready`` stays low
+for three more ``ring_clk`` cycles while the crossings settle. A message that was being forwarded is
+cut off. The registers return to their defaults, which disable the encoder, and the ring side
+publishes them once. The core finishes the frame in progress with the values it latched. A frame
+that starts later than 5 ``ring_clk`` and 4 ``core_clk`` periods after the release uses the
+defaults and is dropped, as are the following frames until software enables the encoder again. A
+frame that starts earlier may still use the previous copy.
+
+Both resets
+-----------
+
+While both resets are low, the control logic of the core, the guard and the ring is reset at once,
+asynchronously, and the guard forgets any owed beats. The DRAM controller must therefore drop its own
+outstanding responses to this port at the same time. Release is synchronous in each domain as above.
+
+Where requests meet
+===================
+
+Where two requests can meet on one address or resource, the outcome is as follows. "Free" means that
+the order is not specified and the stream is the same either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - cache lookup and cache write on one index in the same or neighbouring cycles
+     - The lookup of pixel i sees the writes of every earlier pixel of the frame, including pixels
+       i-1 and i-2 whose writes are still in flight. Those are compared by index and frame tag and
+       bypass the SRAM, so the SRAM's own result for a read and a write on one address in one cycle
+       is never used. A write of the previous frame never hits, because its tag differs.
+   * - cache clear and pixel lookups
+     - never meet, because ``pix_ready`` is low for the whole clear (256 cycles after a core reset,
+       and at a frame start when the frame tags wrap, at most once every 255 frames)
+   * - engine reads, refill writes and the current-tile write on one window slot
+     - One access a cycle, by the fixed schedule. A row is read only after it has been written for
+       the tile that the slot now holds. An engine whose rows are not yet written holds
+       ``pix_ready`` low until they are. A slot is refilled only when no engine of the current or
+       next tile can use it. Visible only as ``pix_ready`` timing.
+   * - register write while a frame starts
+     - no effect on the core, since only ``COMMIT`` publishes
+   * - ``COMMIT`` while a frame starts
+     - A ``COMMIT`` whose last byte is taken at least 4 ``ring_clk`` and 4 ``core_clk`` periods
+       before ``pix_valid`` first rises with ``pix_sof`` applies to that frame. One whose last byte is
+       taken after the ``pix_sof`` pixel is taken applies from the next frame on, unless that frame
+       is still waiting for its copy after a core reset. In between either is allowed, but a frame
+       always uses one whole copy.
+   * - ``COMMIT`` and a republication after a core reset
+     - free, both publish the committed bank and the later one wins
+   * - copy request from the core while the ring is in reset
+     - served by the publication of the defaults that follows the ring reset. Until then
+       ``STATUS`` bit 1 stays low and a frame that starts waits for the copy. The defaults then
+       disable it, so its pixels are dropped.
+   * - stream stall at a tile or frame boundary
+     - ``cs_valid``, ``cs_data``, ``cs_first`` and ``cs_last`` stay stable until taken. The emitter
+       stops reading tokens, the tokenizer stops at the start of the next tile whose buffer is not
+       free, and ``pix_ready`` falls within two tile times. No word is lost or changed.
+   * - frame-memory stall (``fm_req_ready`` or ``fm_rsp_valid`` low) at a tile or frame boundary
+     - The request stays offered and stable. A pixel is taken only when the window rows that the
+       engines need for it are loaded, so ``pix_ready`` stays low until then. The stream is
+       unchanged.
+   * - response beat in the first cycle after a core reset
+     - taken and dropped if beats are still owed from before the reset, otherwise not taken
+       (``fm_rsp_ready`` low)
+   * - ring byte in the first cycle after a ring reset
+     - not taken while ``ring_in_ready`` is low. The upstream node holds it, and it is taken once
+       ready is high. It starts a message if it has ``ring_in_first`` high, and is dropped
+       otherwise.
+   * - pixel in the first cycle after a core reset
+     - not taken, because the cache clear holds ``pix_ready`` low for 256 cycles
+   * - pass-through word in any cycle around a reset
+     - passed on two cycles later, unaffected by either reset

@@ -1,0 +1,730 @@
+========================
+Privas-SCC specification
+========================
+
+Privas-SCC is the lossless screen-content encoder of the remote-graphics host chip. It takes the
+captured desktop as tiles of 16x16 pixels of 24-bit RGB, one pixel per core cycle, and codes every
+pixel as a match into earlier tiles, a hit in a color cache, or a predicted residual. Each tile gets
+its own length-limited canonical Huffman codes, and the coded tiles leave as a 64-bit stream to the
+network packetizer. The block is built in IHP SG13G2 at 133 MHz (7.52 ns) as one flat level,
+``privas_scc``, with 12 SRAM macros and about 30,500 standard cells as placed.
+
+The chip has one encoder, sized for a 1920x1080 display at 60 Hz. Revision A is the design described
+here. Revision B adds palette mode on the same floorplan and is described at the end.
+
+Every size, count and timing figure in this document is an estimate derived from the kit's views until
+synthesis and placement measure it. Places where a measured figure belongs
+say which run fills them in.
+
+Data flow
+=========
+
+A tile takes 256 cycles. Three stages overlap, each one tile time long, and three token buffers
+rotate between them. Tile n is written into token buffer n mod 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 40
+
+   * - Stage
+     - Tile
+     - Units
+     - State it owns
+   * - tokenize
+     - n
+     - ingest, color cache, match search, tokenizer
+     - token buffer of tile n, histogram set A
+   * - build
+     - n-1
+     - table builder
+     - token buffer of tile n-1 (waiting), histogram set B
+   * - emit
+     - n-2
+     - emitter
+     - token buffer of tile n-2, the code tables of tile n-2
+
+A pixel goes through the tokenize stage as follows. The ingest takes it from the pixel port and
+transforms it to green-difference form (R-G, G, B-G, each modulo 256). It predicts each channel from
+its left, upper and upper-left neighbours inside the tile and keeps the residual bytes. Two cycles
+before the pixel's choice, the color cache is read at the pixel's hash, and every match engine
+compares the pixel with its reference pixel. The hit bits are registered, and in the choice cycle the
+tokenizer picks one of a match, a cache hit or a residual. It writes a 48-bit token into the tile's
+buffer and counts the token's kind and residual classes in the tile's histograms. The pixel's color
+is written into the cache at its hash whatever its token kind.
+
+When pixel 255 has been counted, the histograms and a descriptor of the tile go to the table builder.
+The builder computes four codes from the histograms alone (one for the token kinds and one for the
+residual classes of each channel), so it never reads the token buffer. It also computes the coded
+size and decides whether the tile is sent coded or raw. The emitter then reads the tile's 256 tokens,
+one a cycle, and packs the tile header and the token codes into 64-bit words.
+
+A stage hands its buffer on when it is done with it, so a tile boundary costs no cycle. The
+tokenizer may start tile n only when the emitter has released buffer n mod 3 and the histogram set
+it reuses has been handed to the builder. Because the builder has a full tile time and the emitter
+reads one token a cycle, the pipeline sustains one pixel a cycle with the stream always ready.
+
+The coded stream depends on the pixels and the configuration only. Frame-memory latency and stream
+back-pressure change when words leave, never which words leave, and the testbench relies on that.
+Each frame is coded with a configuration snapshot taken at its first pixel, and the snapshot travels
+with every tile through tokenize, build and emit.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Module
+     - Function
+     - Cells (estimate)
+   * - ``scc_ingest``
+     - Pixel port, frame and tile sequencing, color transform, gradient predictor inside the tile.
+       Keeps the last 17 pixels in a shift register, which gives the predictor its neighbours and the
+       window the completed tile row.
+     - 2,500
+   * - ``scc_cache``
+     - 256-entry color cache in the two-port 256x32. Lookup two cycles ahead of the choice, bypass
+       of the writes still in flight, clear after reset and at a tag wrap.
+     - 900
+   * - ``scc_window``
+     - 16 tile slots in eight 256x48 banks, refill requests, the refill gearbox (three 128-bit
+       beats make one tile row), the current-tile row write and the bank schedule.
+     - 3,500
+   * - ``scc_rotator``
+     - One 16-pixel segment at any horizontal alignment from two tile rows read back to back. It
+       serves all engines in turn.
+     - 3,000
+   * - ``scc_engine`` (x ``NUM_ENGINES``)
+     - One backward 2-D offset for the tile, current and next reference segments (768 flops), one
+       registered hit bit per pixel.
+     - 2,000 each
+   * - ``scc_tokenizer``
+     - The per-pixel choice, token write, two histogram sets, hand-off to the builder.
+     - 3,500
+   * - ``scc_fm_guard``
+     - Frame-memory port guard that keeps the port consistent across a core reset.
+     - in the window's count
+   * - ``scc_builder``
+     - Four length-limited canonical codes per tile, coded size, coded or raw choice.
+     - 3,000
+   * - ``scc_emitter``
+     - Frame and tile headers, bit packer, stream port, buffer release.
+     - 2,500
+   * - ``scc_tokens``
+     - Three token buffers with one write and one read port.
+     - in the tokenizer's count
+   * - ``scc_thru``
+     - The capture block's 144-bit write path, exactly two register stages and no reset.
+     - 300
+   * - ``scc_ring``
+     - Register-ring node and register file on ``ring_clk``, crossings to ``core_clk``.
+     - 900
+   * - wrappers
+     - ``scc_sram_1p256x48``, ``scc_sram_2p256x32``, ``scc_clock_gate``, ``scc_sync``,
+       ``scc_reset_sync``. Kit cells appear only inside these.
+     - 500
+
+The scan-enable, reset and tie trees that the kit's fanout limit of 8 forces add about 2,500 cells,
+so the estimate for four engines is 31,100 cells. About 9,000 of them are flops. At scan-flop size
+(65 to 69 um2 in the kit) the flops take about 0.6 mm2 and the rest about 0.26 mm2, so the
+standard cells come to about 0.85 mm2.
+
+Sizing parameter
+----------------
+
+``NUM_ENGINES`` sets the number of match engines, from 3 to 5, planned 4. It is set once after the
+first synthesis to the value whose count as placed lies nearest 30,500, and then left alone. The
+count as placed is the number of standard cells in the placed database after timing repair and before
+the clock tree, without fill, tap or decap cells, and it includes the buffer trees on scan enable,
+reset and ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - Estimate
+     - First synthesis
+     - As placed
+   * - 3
+     - 29,100
+     - to be measured
+     - to be measured
+   * - 4
+     - 31,100
+     - to be measured
+     - to be measured
+   * - 5
+     - 33,100
+     - to be measured
+     - to be measured
+
+The per-pixel choice
+====================
+
+The choice of a pixel depends on the engine chosen for the previous pixel, so it is a loop of one
+cycle. We keep every 24-bit compare out of it. Engine hits, the cache hit and the cache bypass
+compares are registered one stage earlier, and the loop holds only a priority pick over
+``NUM_ENGINES`` + 1 hit bits and the update of the last chosen engine. Revision B adds a palette-hit
+bit, which is already present as a spare input tied low. The rule itself, with the token format, is
+in the interface specification.
+
+We give the loop at most 70% of the period at placement (5.26 ns), although the pick needs far less,
+so that the palette term of revision B still fits without touching the floorplan.
+
+Match search and window
+=======================
+
+Every engine holds one backward offset (dx, dy) into the previous frame or the fixed offset (16, 0)
+into the current frame. Offsets are set over the register ring and fixed per frame, and an engine is
+offered for a tile only when its whole reference tile lies inside the frame. Previous-frame offsets
+are offered only while the previous frame was sent whole, as the interface specification defines.
+
+The window holds 16 tile slots:
+
+* 12 previous-frame slots, which hold the 3x3 tiles around the co-located tile and the next column
+  east, which loads during the current tile,
+* 2 current-frame slots, the tile being coded (written row by row from the ingest) and its west
+  neighbour, which alternate,
+* 2 spare slots.
+
+So previous-frame offsets reach 16 pixels each way. Each step east loads one new column of three
+tiles. At the end of a tile row, the slots that fall free take the first two columns of the next
+row, so a row start costs no stall.
+
+Bank b holds pixels 2b and 2b+1 of every tile row at address slot * 16 + row. One access of all
+eight banks therefore reads or writes one whole tile row of one slot. A row is readable only once it
+has been written for the tile that its slot now holds, which row-valid bits per slot track. An engine
+whose rows are not yet valid holds the pixel port not ready until they are.
+
+Bank schedule
+-------------
+
+The banks are single-port, so the window runs a fixed schedule of 16 accesses per tile row, aligned
+with the pixel column being accepted. Each engine reads the two tile rows of its next reference
+segment (left and right tile), and one access writes the completed row of the current tile. Refill
+takes every access that the engines and the current-tile write leave free, and also every cycle in
+which no pixel advanced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - Engine reads
+     - Current-tile write
+     - Refill writes
+     - Refill rows per cycle
+   * - 3
+     - 6
+     - 1
+     - 9 of 16
+     - 0.56
+   * - 4
+     - 8
+     - 1
+     - 7 of 16
+     - 0.44
+   * - 5
+     - 10
+     - 1
+     - 5 of 16
+     - 0.31
+
+For four engines, one arrangement is engine e at accesses 2e and 2e+1, the current-tile write at
+access 8 and refill at accesses 9 to 15. The exact arrangement is internal and not visible at the
+ports.
+
+Refill rate and window fill
+---------------------------
+
+Frame memory delivers one 128-bit beat a cycle at most, and three beats make a tile row, so the port
+alone limits refill to one row every 3 cycles (0.33 rows a cycle). With 3 or 4 engines the banks
+accept refill faster than that, and with 5 engines they accept slightly less (one row every
+3.2 cycles).
+
+A new column is three tiles, 48 rows or 144 beats. Its fill time is therefore 144 cycles plus the
+read latency L with 3 or 4 engines, and 154 cycles plus L with 5 engines. The column for tile n+1 is
+requested when tile n starts. The engines load the row-0 segments of tile n+1 during row 15 of tile
+n, from cycle 240 on. In the worst case an engine with dy = -16 needs row 0 of the southern tile of
+the new column at once. With the column fetched north to south, that row is the 33rd, complete after
+99 beats (106 cycles with 5 engines). A read latency up to about 140 cycles (130 with 5 engines) is
+therefore absorbed without a stall, which leaves a wide margin over the 20 to 60 cycles expected of
+the DRAM controller. After a pause in frame memory, refill catches up at the full port rate, because
+the column uses only 144 of the 256 beats of a tile time (56%).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 18 22
+
+   * - Instance
+     - Kit macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``u_window.bank[0..7]``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 8
+     - 596.48 x 118.78
+     - window, two pixels a word
+   * - ``u_tokens.buffer[0..2]``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 3
+     - 596.48 x 118.78
+     - token buffers, one token a word
+   * - ``u_cache.ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - 702.83 x 136.97
+     - color cache, one entry a word
+
+The macros take 0.876 mm2. All signal pins lie on one long edge (the south edge in R0) on Metal2,
+and the supply pins are Metal4 stripes. Over a macro only Metal5 is free for routing.
+
+At the slow corner, read data arrives 5.26 to 5.57 ns after the clock, and DOUT drives at most 64 fF.
+Every read port is therefore captured by a flop at the macro's pins, with no logic in between, and the
+wrappers contain that flop. The macros also latch their inputs late. At the slow corner and with sharp
+slews the hold time is about 1.1 ns on DIN and 0.85 ns on ADDR, while the setup times of both are
+negative. We therefore take the macro clock pins from an early branch of the clock tree, about 0.8 ns
+ahead of the registers. This clears the input hold without delay cells and gives the same 0.8 ns back
+to the read capture. BIST inputs are tied inactive, byte masks write all bits, and A_DLY and B_DLY are
+tied to 1.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``core_clk``
+     - 7.52 ns (133 MHz)
+     - 40 ns
+     - everything except the ring node
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``core_clk``
+     - 40 ns
+     - ring node and register file
+
+Uncertainty is 225 ps for setup and 50 ps for hold in both modes, with 5% OCV. Setup is signed off at
+the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
+
+The core clock tree meets the kit's fanout limit of 8 and has one early branch for the 12 SRAM clock
+pins. The match engines' segment registers are clocked through ``scc_clock_gate`` (an
+``sg13g2_slgcp_1`` inside), enabled only when a segment loads. The ring clock tree is small and stays
+in the south streets. Insertion delay and skew at the registers, and the SRAM clock arrival against
+the registers' mean, are to be measured at the clock tree run.
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. The ring reset is
+asserted asynchronously and released through two flops on ``ring_clk``. The core reset is sampled on
+``core_clk`` for both assertion and release, and is asserted asynchronously only while both resets
+are low. We sample the core reset because the frame-memory guard must count the same beats that the
+DRAM controller sees. Its ports close on a clock edge, and the rest of the core is reset one cycle
+later. The pass-through has no reset. What a reset of each domain alone does is part of the interface
+specification.
+
+Configuration crosses from ``ring_clk`` to ``core_clk`` as a held register bank qualified by a
+synchronized toggle, and status crosses back the same way. Every crossing has a maximum delay of one
+core period and no other timing exception.
+
+In the ``shift`` mode both clocks run at 25 MHz, ``scan_mode`` holds every clock gate open and makes
+the reset synchronizers transparent. Eight scan chains are stitched by location after global
+placement. A chain never mixes the two domains (the ring domain has its own chain), and no chain ends
+on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+
+Floorplan
+=========
+
+Over an SRAM only Metal5 is free, and Metal5 runs west to east, so no signal can cross a macro from
+north to south. We therefore give every SRAM a pin edge that faces a logic band, and run all
+north-south traffic through the streets between the macro columns. The macros form four rows of
+three. The two middle rows sit back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Orientation
+     - Macros, west to east
+     - Pins face
+   * - north edge
+     - R0
+     - banks 0, 1, 2
+     - window band
+   * - window band
+     -
+     - bank registers, refill, rotator (middle), engines (both sides of the rotator)
+     -
+   * - middle, upper
+     - MX
+     - banks 3, 4, 5
+     - window band
+   * - middle, lower
+     - R0
+     - color cache, banks 6, 7
+     - entropy band
+   * - entropy band
+     -
+     - ingest (west), tokenizer, histograms, builder, emitter (east)
+     -
+   * - south edge
+     - MX
+     - token buffers 0, 1, 2
+     - entropy band
+
+Banks 6 and 7 are read into flops at their pins like the others, and their rows rise to the rotator
+through the streets one cycle later.
+
+Outline and bands
+-----------------
+
+The first outline is 2,300.16 x 1,149.12 um of core (4,792 sites by 304 rows, 2:1, long side west to
+east, 2.643 mm2). It is fixed at RTL freeze from the measured revision A netlist at 48% utilization.
+Halos are 10 um on every macro edge and 20 um on the pin edge, and the macros keep at least 10 um
+from the core edge. A 1P macro has about 260 signal pins on Metal2 along its 596 um pin edge, and the
+wider halo there leaves room for their routes to fan out to the capture flops. The 40 um halos that
+are common for these macros would push the density over the placeable area to 64 to 70%.
+
+The rows are placed from both core edges inwards and snapped to the 3.78 um row grid. The window
+band gets at least the 350 um that its west-east buses need (see below), and the entropy band takes
+what is left. In the lower middle row the cache and banks 6 and 7 align their back edges, so the
+entropy band is 15 um taller under banks 6 and 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, from the south
+     - y from (um)
+     - y to (um)
+     - Height (um)
+   * - token buffers
+     - 11.34
+     - 130.12
+     - 118.78
+   * - entropy band (between the pin-edge halos)
+     - 150.12
+     - 327.76
+     - 177.64
+   * - color cache
+     - 347.76
+     - 484.73
+     - 136.97
+   * - banks 6, 7
+     - 362.88
+     - 481.66
+     - 118.78
+   * - banks 3, 4, 5
+     - 506.52
+     - 625.30
+     - 118.78
+   * - window band (between the pin-edge halos)
+     - 645.30
+     - 996.82
+     - 351.52
+   * - banks 0, 1, 2
+     - 1,016.82
+     - 1,135.60
+     - 118.78
+
+The back edges of the two middle rows are 21.8 um apart, which holds both 10 um halos. The entropy
+band is 47 rows tall and the window band 93.
+
+Streets
+-------
+
+Three macros of 596.48 um leave 511 um of the width. We keep an edge column of about 105 um on each
+side for the pins and the logic that serves them, which leaves two streets of 150.4 um from macro to
+macro. Their centres lie at 776 um and 1,523 um, about one third and two thirds of the width, where
+the pass-through stages sit. The cache (702.83 um) is centred on the west column, which narrows the
+street between it and bank 6 to 97.3 um.
+
+The north-south traffic through the middle rows is about 530 wires: the current-tile row write to
+banks 0 to 5 (288 data bits), refill data to banks 6 and 7 (96), their read data to the rotator
+(96), and addresses, enables and hit bits. The vertical layers Metal2 and Metal4 have a 0.48 um
+pitch, so the two streets of the cache row offer about 1,030 tracks and the east edge column 440
+more. We hold the cell density in the streets beside the middle rows to 50%, so that local routing
+leaves most of those tracks to the through traffic.
+
+Window band tracks
+------------------
+
+The rotator sits in the middle of the window band with the engines on both sides, so 600 to 900
+wires cross the densest west-east cut. Metal3 and Metal5 have a 0.42 um pitch, so 351.5 um gives 837
+tracks on each layer, or 1,674 in all. Over the logic bands Metal5 carries no straps, so all of them
+are open to signals. A 270 um band would give 643 tracks a layer, which is why the band is at least
+350 um tall. The track budget per cut and the overflow at the rotator are to be measured at the
+first global route.
+
+Placeable area and density
+--------------------------
+
+With halos the macros block 1.130 mm2, which leaves 1.514 mm2 placeable. At 48% utilization the
+standard cells take 0.848 mm2, so the placement density over the placeable area is about 56%, and
+about 61% at revision B's 52%. We report both figures.
+
+The window band (0.81 mm2) holds about 14,500 of the estimated cells and the entropy band
+(0.43 mm2) about 12,400. The entropy logic therefore also uses the edge columns and streets beside
+the two southern macro rows, and we expect it to be the denser band. The density per band is to be
+measured at the first placement run.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Position
+   * - west
+     - pixel in
+     - 28
+     - at the height of the entropy band, near the ingest
+   * - west
+     - pass-through in
+     - 145
+     - at the height of the token-buffer row
+   * - north
+     - frame memory
+     - 166
+     - over the west street, next to the refill logic
+   * - east
+     - stream out
+     - 68
+     - at the height of the entropy band, near the emitter
+   * - east
+     - pass-through out
+     - 145
+     - at the height of the token-buffer row
+   * - south
+     - clocks, resets, register ring, scan
+     - 44
+     - in the streets of the token-buffer row
+
+That makes 596 signal pins. The 145 pass-through pins at each end need 61 um of one horizontal layer
+at 0.42 um pitch, which fits in the 118.78 um of the token-buffer row.
+
+Pass-through corridor
+---------------------
+
+The pass-through enters the west edge and leaves the east edge at the height of the token-buffer row,
+and runs over those macros on Metal5. Its two stages sit in the two streets between the token
+buffers, so the three legs are about 776, 747 and 777 um long. The 384-bit segment buses stay inside
+the window band and never meet it. Over each token buffer the Metal5 supply straps keep to its two
+long edges (see below), which leaves about 90 um of Metal5 in the middle for the 145 wires, which
+need 61 um.
+
+Power grid
+----------
+
+The grid has Metal1 rails under every cell row and TopMetal1 straps running south to north (4 um
+wide at a 90 um pitch), joined by via stacks. Metal5 straps, running west to east, are placed over
+the SRAMs only. Straps over the logic bands would cut off the rails beside them and take tracks
+from the window band's buses. Two pairs of 4 um Metal5 straps cross each macro, one pair near each
+long edge, so whatever the orientation one VDD strap lands on the VDD! stripes by the pin edge and
+the other on the VDDARRAY! stripes over the array. The array supply VDDARRAY! is joined to VDD.
+
+The block's supply pins are the TopMetal1 straps, which the chip top feeds from TopMetal2. Nothing of
+the block is on TopMetal2. The static IR drop is held to 3% of the supply on each rail, measured from
+the TopMetal1 pins.
+
+Budgets
+=======
+
+Throughput
+----------
+
+A 1080-line frame is padded by the capture block to 68 tile rows, so the encoder codes 1920x1088
+pixels, 120 x 68 = 8,160 tiles a frame. At 60 Hz that needs 125.3 Mpixel/s. At 133 MHz a frame time
+is 2,216,667 cycles against 2,088,960 pixels, which leaves 127,707 cycles a frame (5.8%) for frame
+starts, the first tile's window prologue and the cache clear at a tag wrap (256 cycles every 255
+frames). Within a frame the encoder takes one pixel a cycle. The workload run reports
+``FIGURE pixels_per_cycle``, the pixels accepted over the core cycles from the first to the last
+pixel of its last frame with the stream always ready, and the goal is at least 0.999.
+
+Stream
+------
+
+A raw tile is 18 header bits and 6,144 residual bits, which pads to 97 words. A tile is coded only
+when its token payload is below 6,144 bits, and its header is 18 + 14 x ``NUM_ENGINES`` + 105 bits
+(179 with four engines, 193 with five). So no tile takes more than 99 words, 38.7% of the 256 cycles
+of a tile time, or 24.75 bits a pixel. At 1920x1088x60 that is at most 3.10 Gbit/s on a port of
+8.51 Gbit/s. The emitter is limited by reading one token a cycle, not by the port.
+
+Frame memory
+------------
+
+In steady state each tile needs one column of three previous-frame tiles, 144 beats of 128 bits in
+256 cycles (56% of the port). At 1920x1088x60 that is 1.13 Gbyte/s. Frames coded without
+previous-frame offsets read nothing.
+
+Table builder
+-------------
+
+The builder has one tile time, 256 cycles, because there are only three token buffers. It must
+finish the four alphabets within 200 cycles of accepting a tile. The other 56 cycles cover the
+write of the last token, the hand-off of the histograms and the emitter's start on the new tables.
+Revision B adds a fifth alphabet of 16 palette symbols within the same 200 cycles. The builder's
+cycle count is to be measured in its unit test and again in the workload run.
+
+Drain
+-----
+
+After the last tile of a frame the stages advance with an empty tokenize stage, so the last word of
+a frame leaves within two tile times (512 cycles) plus the depth of the emitter's word queue
+(8 words) after its last pixel is accepted, even when no further pixels come.
+
+Port timing
+-----------
+
+The budgets outside the block are counted from the mean clock arrival at the port registers. The
+share inside is the period less the outside share and the setup uncertainty (225 ps), and it must
+hold the flop's clock-to-output or setup and the wire to the pin. Every output leaves a flop or at
+most a few gates after one, and every input reaches its first flop through little logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside, in (ns)
+     - Inside, in (ns)
+     - Outside, out (ns)
+     - Inside, out (ns)
+   * - pixel in (``pix_*``)
+     - 3.0
+     - 4.30
+     - 3.0
+     - 4.30
+   * - frame memory (``fm_*``)
+     - 4.1
+     - 3.20
+     - 3.8
+     - 3.50
+   * - stream out (``cs_*``)
+     - 3.0
+     - 4.30
+     - 3.0
+     - 4.30
+   * - pass-through (``thru_*``)
+     - 3.4
+     - 3.90
+     - 3.4
+     - 3.90
+   * - register ring (``ring_*``)
+     - 16
+     - 23.78
+     - 16
+     - 23.78
+
+In the ``shift`` mode every port has 16 ns outside a 40 ns period. Input drivers are
+``sg13g2_buf_4`` and output loads are 10 fF in both modes.
+
+The pass-through has the tightest physical budget. About 3.9 ns from each pin to its stage is ample
+for a buffered leg of under 800 um at the slow corner, so the stages sit in the two streets and the
+middle leg gets a full period.
+
+SRAM reads
+----------
+
+A read leaves 7.52 ns less 5.5 ns of access, 0.225 ns of uncertainty, the capture flop's setup and
+5% OCV on the access, which is about 1.4 ns with balanced clocks. With the macro clock 0.8 ns early it
+is about 2.2 ns. Only the wire from DOUT to the capture flop goes in that cycle. On the input side the
+early clock costs the same 0.8 ns, which the negative setup times of ADDR and DIN largely repay, and
+the address, data and enables come straight from flops.
+
+Choice loop
+-----------
+
+At most 70% of the period at placement, 5.26 ns, measured from the clock of the last-choice register
+through the pick back to its D pin. The figure is to be measured at the first placement run.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area of the synthesized revision A netlist, with every flop at scan
+size, over the core area less the SRAM area. It is 48% at RTL freeze and near 52% with revision B.
+We also report the placement density over the placeable area, which is the core area less the macros
+and their halos.
+
+Static IR drop
+--------------
+
+3% of the supply on each rail, flat over the block, from the TopMetal1 pins to every cell. This is
+the block's own share of the chip's budget, and the chip top keeps the rest.
+
+Layers
+------
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1. Nothing of the block is on
+TopMetal2.
+
+Revision B
+==========
+
+Revision B gathers a 16-entry palette as a tile arrives. A tile with 16 colors or fewer is coded as
+4-bit indices under its own per-tile code when that is shorter. It adds about 2,500 cells, a
+palette-hit term in the choice, a fifth alphabet in the builder and the enable bit ``PALETTE_EN`` in
+the ``CTRL`` register. Revision A goes without it until the thin-client decoder firmware accepts the
+format change, and both revisions are delivered.
+
+Every pixel's token carries its ordinary kind and residuals as in revision A, and revision B adds the
+palette index and flag in bits 12 to 8, which revision A leaves zero. Both histograms are counted for
+every pixel, and the builder decides per tile between palette, coded and raw. A late 17th color only
+drops the palette choice for that tile, and the ordinary coding is still complete.
+
+The RTL change is a patch that make applies to a copy of the frozen RTL. Revision B reuses revision
+A's floorplan database (outline, pins, macros and grid) and places and routes its own netlist. Its
+sign-off configuration uses the same limits with a frozen table for pins, pin order and outline, and
+a script compares macro placement and grid with revision A. The builder's cycle budget, the token
+format, the spare input of the choice and the rows of the floorplan are sized for revision B from
+the start.
+
+Verification
+============
+
+A Python reference model encodes a frame sequence bit for bit, and its decoder rebuilds the pixels
+from the stream. The self-checking testbench compares every stream word with the model's and the
+decoded pixels with the input. It is written from the interface specification, and its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - two frames of at least 64 tiles, screen-like content, every engine on an unaligned
+       previous-frame offset plus the (16, 0) engine, frame-memory latency 20 to 60 cycles, stream
+       always ready. Prints ``FIGURE pixels_per_cycle`` and gives the activity for power.
+   * - ``test=random``
+     - random pixels, raw tiles
+   * - ``test=screen``
+     - matches and cache hits, a frame that opens with black, a frame boundary where the last pixels
+       of one frame and the first of the next share a color and hash
+   * - ``test=tagwrap``
+     - more than 255 one-tile frames, across a cache tag wrap
+   * - ``test=stalls``
+     - stream and frame-memory stalls at tile and frame boundaries
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic with a refill half delivered and a response beat in the first
+       cycle after it, pass-through traffic across it
+   * - ``test=ring_reset``
+     - ring reset alone in mid-traffic with a ring byte in the first cycle after it
+   * - ``test=ring_regs``
+     - register traffic with commits, readback, each reset after an even and an odd number of
+       writes, enable and palette bit toggled between frames with three one-tile frames in flight
+   * - ``test=buffers``
+     - frame buffer numbers alternating across a core reset
+   * - ``test=drain``
+     - a last frame followed by no pixels
+
+Sign-off covers both modes at the slow and fast corners with extracted parasitics, for revision A
+and revision B. The project's own scripts add the scan flush through every chain, a four-state
+simulation after reset, utilization and placeable density, the cell count as placed, skew and
+insertion delay, and the comparison of the two revisions.
