@@ -1,0 +1,102 @@
+# Layout settings of privas_scc, by stage
+
+set design privas_scc
+set build $::env(DESIGN_DIR)
+set threads $::env(THREADS)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Views
+# The layout takes the flow platform's LEFs, which sign-off reads too, so that the grid's generated vias exist in
+# both. The platform lacks the two-port SRAM, whose LEF comes from the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set memories {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set memory_lefs {}
+foreach memory $memories {
+    if {[file exists $platform/lef/$memory.lef]} {
+        lappend memory_lefs $platform/lef/$memory.lef
+    } else {
+        lappend memory_lefs $kit/sg13g2_sram/lef/$memory.lef
+    }
+}
+set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach memory $memories {
+    lappend corner_libs(slow) $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
+}
+set sdc [file join [pwd] constraints privas_scc.sdc]
+
+# Floorplan
+# The core stays near 2,300 x 1,150 um until RTL freeze sets it from the netlist at 48% utilization.
+# Widths are whole sites (0.48 um) and heights whole rows (3.78 um).
+set site CoreSite
+set core_width [expr {4792 * 0.48}]
+set core_height [expr {304 * 3.78}]
+set core_margin_x 4.8
+set core_margin_y 3.78
+set macro_halo 10.0
+set pin_edge_halo 20.0
+set window_band 350.0
+set edge_column 105.0
+set street_density 50
+
+# Macro rows from south to north, and the columns of each row from west to east
+# Orientation R0 puts the SRAM pins on the south edge and MX on the north edge.
+set macro_rows {
+    south {orientation MX macros {token0 token1 token2}}
+    lower {orientation R0 macros {cache bank6 bank7}}
+    upper {orientation MX macros {bank3 bank4 bank5}}
+    north {orientation R0 macros {bank0 bank1 bank2}}
+}
+
+# Pins
+set horizontal_pin_layers {Metal3 Metal5}
+set vertical_pin_layers {Metal2 Metal4}
+set fm_street west
+
+# Routing
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 90.0
+set top_strap_offset 20.0
+set macro_strap_width 4.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch 100.0
+set macro_strap_offset 4.0
+
+# Global placement
+set place_density 0.62
+set place_padding 1
+set place_timing_driven 1
+
+# Scan
+# Every register is swapped for its scan twin, which has the same pins plus SCD and SCE.
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 8
+set ring_chain 7
+set scan_band 15.12
+set scan_out_gate sg13g2_and2_1
+
+# Clock plan
+set sram_clock_advance 0.8
+
+# Reports
+set route_layer_adjustment 0.3
+set window_cut_step 50.0
+
+# Repair
+set setup_margin 0.05
+set max_utilization 90

@@ -1,0 +1,70 @@
+# Design views shared by the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+proc read_corners {} {
+    global corner_libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Wire values of the kit's flow platform, at run time
+proc read_wire_values {} {
+    source $::platform/setRC.tcl
+}
+
+proc open_stage {name} {
+    global build
+    read_corners
+    read_db $build/$name.odb
+    read_wire_values
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    write_verilog $build/$name.v
+}
+
+# Constraints that name nothing, or leave an endpoint unconstrained, stop the flow
+proc read_constraints {} {
+    global sdc
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    if {[regexp -line {^(\[WARNING|\[ERROR|Warning|Error).*$} $messages found]} {
+        error "constraints: $found"
+    }
+    with_output_to_variable messages { check_setup -verbose }
+    puts -nonewline $messages
+    if {[string trim $messages] ne ""} {
+        error "constraints leave paths unchecked: [lindex [split [string trim $messages] \n] 0]"
+    }
+}
+
+# Nets of a port and of a cell's output, made where there is none yet
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
