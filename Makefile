@@ -1,8 +1,8 @@
 # Privas-SCC build
 
-NUM_ENGINES ?= 4
+NUM_ENGINES ?= 3
 THREADS ?= 8
-PLANNED_ENGINES := 4
+PLANNED_ENGINES := 3
 
 BUILD_ROOT := /var/cache/privas_build
 $(shell mkdir -p $(BUILD_ROOT) && { [ -e build ] || ln -s $(BUILD_ROOT) build; })

@@ -327,7 +327,7 @@ def case_random(num_engines):
     case = Case("random", num_engines, sink_stall_percent=20, pixel_gap_percent=10, response_gap_percent=20,
                 request_stall_percent=20, timeout_us=2000)
     width, height = 4, 2
-    cfg = config(width, height, [(3, 0), (-2, 0), None, "this", None][:num_engines])
+    cfg = config(width, height, [(3, 0), "this", (-2, 0), None, None][:num_engines])
     first = random_pixels(rng, width, height)
     second = random_pixels(rng, width, height)
     rectangle(second, 16, 0, 32, 16, (12, 34, 56))
@@ -346,7 +346,7 @@ def case_screen(num_engines):
     rng = random.Random(3)
     case = Case("screen", num_engines, drain_limit=DRAIN_LIMIT, latency_min=20, latency_max=40, timeout_us=2000)
     width, height = 6, 4
-    cfg = config(width, height, [(1, 1), (-16, 16), (16, -16), "this", (0, 2)][:num_engines])
+    cfg = config(width, height, [(1, 1), "this", (-16, 16), (16, -16), (0, 2)][:num_engines])
 
     # Frame 0 opens with black, and black sits at cache index 0
     first = desktop(rng, width, height)
@@ -409,7 +409,7 @@ def case_stalls(num_engines):
                 request_stall_percent=30, sink_stall_percent=30, boundary_stalls=boundaries,
                 boundary_stall_cycles=300, timeout_us=3000)
     width, height = 4, 3
-    cfg = config(width, height, [(-5, 3), (9, -12), (16, 16), "this", None][:num_engines])
+    cfg = config(width, height, [(-5, 3), "this", (9, -12), (16, 16), None][:num_engines])
     pixels = desktop(rng, width, height)
     for f in range(4):
         case.frame(pixels, f & 1, cfg, idle_cycles=200 if f == 2 else 0)
@@ -423,8 +423,8 @@ def case_reset_core(num_engines):
     case = Case("reset_core", num_engines, latency_min=30, latency_max=50, response_gap_percent=10,
                 sink_stall_percent=10, timeout_us=3000)
     width, height = 4, 3
-    cfg = config(width, height, [(2, 3), (-4, -1), (12, 0), "this", None][:num_engines])
-    moved = config(width, height, [(-3, 2), (-4, -1), (12, 0), "this", None][:num_engines])
+    cfg = config(width, height, [(2, 3), "this", (-4, -1), (12, 0), None][:num_engines])
+    moved = config(width, height, [(-3, 2), "this", (-4, -1), (12, 0), None][:num_engines])
     pixels = desktop(rng, width, height)
     frames = [pixels]
     for _ in range(6):

@@ -5,7 +5,7 @@
 module privas_scc
   import scc_pkg::*;
 #(
-  parameter int         NUM_ENGINES = 4,
+  parameter int         NUM_ENGINES = 3,
   parameter logic [5:0] NODE_ID = 6'd1
 ) (
   input  logic           core_clk,
