@@ -194,8 +194,13 @@ module scc_builder
   assign huff_start = accept;
 
   // The count is read a cycle ahead of its insert to keep the 35-way select out of the compare cycle.
+  // At the end of the last alphabet the entry runs past the table, so that unused read gives 0.
   always_ff @(posedge clk) begin
-    fetched_count <= counts[huff_entry];
+    fetched_count <= '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (huff_entry == entry_t'(entry))
+        fetched_count <= counts[entry];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -221,12 +226,21 @@ module scc_builder
                                && ({list_weight[position], list_slot[position]} < {insert_weight, insert_slot});
     end
 
-    for (int position = 0; position < SLOTS; position++) begin
+    inserted_valid[0] = list_valid[0];
+    inserted_weight[0] = list_weight[0];
+    inserted_slot[0] = list_slot[0];
+    if (!insert_after[0]) begin
+      inserted_valid[0] = 1'b1;
+      inserted_weight[0] = insert_weight;
+      inserted_slot[0] = insert_slot;
+    end
+
+    for (int position = 1; position < SLOTS; position++) begin
       inserted_valid[position] = list_valid[position];
       inserted_weight[position] = list_weight[position];
       inserted_slot[position] = list_slot[position];
       if (!insert_after[position]) begin
-        if (position == 0 || insert_after[position - 1]) begin
+        if (insert_after[position - 1]) begin
           inserted_valid[position] = 1'b1;
           inserted_weight[position] = insert_weight;
           inserted_slot[position] = insert_slot;
@@ -312,8 +326,10 @@ module scc_builder
     end else if (huff_state == HUFF_LOAD || huff_state == HUFF_INSERT) begin
       if (insert_enable)
         list_valid <= inserted_valid;
-      if (huff_state == HUFF_LOAD && insert_enable)
-        symbol_used[huff_symbol] <= 1'b1;
+      for (int symbol = 0; symbol < SLOTS; symbol++) begin
+        if (huff_state == HUFF_LOAD && insert_enable && huff_symbol == slot_t'(symbol))
+          symbol_used[symbol] <= 1'b1;
+      end
     end else if (huff_state == HUFF_SUM && list_valid[1]) begin
       list_valid <= {2'b00, list_valid[SLOTS-1:2]};
     end
@@ -377,9 +393,24 @@ module scc_builder
     pick_root = pick_later(pick_level3[0], pick_level3[1]);
   end
 
-  assign assign_used = post_used[post_symbol];
-  assign assign_length = post_length[post_symbol];
-  assign assign_code = next_code[assign_length == '0 ? 3'd1 : assign_length][6:0];
+  // Symbol and code select
+  always_comb begin
+    assign_used = 1'b0;
+    assign_length = '0;
+    for (int symbol = 0; symbol < SLOTS; symbol++) begin
+      if (post_symbol == slot_t'(symbol)) begin
+        assign_used = post_used[symbol];
+        assign_length = post_length[symbol];
+      end
+    end
+
+    assign_code = '0;
+    for (int length = 1; length <= LIMIT; length++) begin
+      if (assign_length == 3'(length))
+        assign_code = next_code[length][6:0];
+    end
+  end
+
   assign last_alphabet_done = (post_state == POST_ASSIGN) && (post_symbol == alphabet_last(post_alphabet))
                               && (post_alphabet == alphabet_t'(ALPHABETS - 1));
 
@@ -464,19 +495,31 @@ module scc_builder
       end
 
       POST_APPLY: begin
-        post_length[pick_symbol] <= pick_length + 3'd1;
-        length_count[pick_length] <= length_count[pick_length] - TALLY_BITS'(1);
-        length_count[pick_length + 3'd1] <= length_count[pick_length + 3'd1] + TALLY_BITS'(1);
+        for (int symbol = 0; symbol < SLOTS; symbol++) begin
+          if (pick_symbol == slot_t'(symbol))
+            post_length[symbol] <= pick_length + 3'd1;
+        end
+        for (int length = 1; length <= LIMIT; length++) begin
+          if (pick_length == 3'(length))
+            length_count[length] <= length_count[length] - TALLY_BITS'(1);
+          if (pick_length + 3'd1 == 3'(length))
+            length_count[length] <= length_count[length] + TALLY_BITS'(1);
+        end
         kraft <= kraft - (10'd64 >> pick_length);
       end
 
       POST_FIRST: begin
-        next_code[code_length] <= (next_code[code_length - 3'd1] + 8'(length_count[code_length - 3'd1])) << 1;
+        for (int length = 2; length <= LIMIT; length++) begin
+          if (code_length == 3'(length))
+            next_code[length] <= (next_code[length - 1] + 8'(length_count[length - 1])) << 1;
+        end
       end
 
       POST_ASSIGN: begin
-        if (assign_used)
-          next_code[assign_length] <= next_code[assign_length] + 8'd1;
+        for (int length = 1; length <= LIMIT; length++) begin
+          if (assign_used && assign_length == 3'(length))
+            next_code[length] <= next_code[length] + 8'd1;
+        end
       end
 
       default: ;
@@ -484,10 +527,14 @@ module scc_builder
   end
 
   // Output tables
+  // Each entry is written under its own compare. A part-select at a computed offset becomes a shift from a
+  // negative base in the synthesized netlist, and a simulator reads that whole select as unknown.
   always_ff @(posedge clk) begin
-    if (post_state == POST_ASSIGN) begin
-      build_len[3 * post_entry +: 3] <= assign_used ? assign_length : 3'd0;
-      build_code[7 * post_entry +: 7] <= assign_used ? assign_code : 7'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (post_state == POST_ASSIGN && post_entry == entry_t'(entry)) begin
+        build_len[3 * entry +: 3] <= assign_used ? assign_length : 3'd0;
+        build_code[7 * entry +: 7] <= assign_used ? assign_code : 7'd0;
+      end
     end
   end
 
@@ -504,7 +551,11 @@ module scc_builder
 
   always_ff @(posedge clk) begin
     if (post_state == POST_ASSIGN) begin
-      term_count <= counts[post_entry];
+      term_count <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (post_entry == entry_t'(entry))
+          term_count <= counts[entry];
+      end
       term_bits <= 4'(assign_length) + extra_bits(post_alphabet, post_symbol);
     end
 

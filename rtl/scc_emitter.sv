@@ -133,7 +133,8 @@ module scc_emitter
   logic [2:0][3:0]           source_class;
   logic [2:0][7:0]           source_extra;
 
-  logic [2:0][5:0]           class_entry;
+  logic [2:0][6:0]           class_code;
+  logic [2:0][2:0]           class_len;
   logic [14:0]               head;
   logic [3:0]                head_len;
   logic [2:0][14:0]          piece;
@@ -403,8 +404,16 @@ module scc_emitter
 
   // Code lookup
   always_comb begin
-    for (int channel = 0; channel < 3; channel++)
-      class_entry[channel] = 6'(8 + 9 * channel) + 6'(a_class[channel]);
+    for (int channel = 0; channel < 3; channel++) begin
+      class_code[channel] = '0;
+      class_len[channel] = '0;
+      for (int symbol = 0; symbol < 9; symbol++) begin
+        if (a_class[channel] == 4'(symbol)) begin
+          class_code[channel] = table_code[8 + 9 * channel + symbol];
+          class_len[channel] = table_len[8 + 9 * channel + symbol];
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -421,8 +430,8 @@ module scc_emitter
       end
       if (a_kind == 3'd0) begin
         for (int channel = 0; channel < 3; channel++) begin
-          piece[channel] = (15'(table_code[class_entry[channel]]) << a_class[channel]) | 15'(a_extra[channel]);
-          piece_len[channel] = 4'(table_len[class_entry[channel]]) + a_class[channel];
+          piece[channel] = (15'(class_code[channel]) << a_class[channel]) | 15'(a_extra[channel]);
+          piece_len[channel] = 4'(class_len[channel]) + a_class[channel];
         end
       end
     end else begin
