@@ -5,7 +5,8 @@ Privas-SCC design review
 Before design work the plan was checked against concrete cases worked step by step through it, once
 for ordinary operation, limits and budgets (DR-01 to DR-13), and once more for resets, ports and
 rates (SR-1 to SR-6). Each row gives the failing case, its severity, the change made to the plan, and
-the run or test that covers it. Test names are runs of the top-level testbench.
+what covers it: a run of the top-level testbench (``test=NAME``), a stage of the layout flow, or
+scripts/check_floorplan.tcl. Figures from the flow are kept in runs/.
 
 The same check also corrected the throughput need to 125.3 Mpixel/s, because a 1080-line frame is
 coded as 68 tile rows (1088 lines).
@@ -26,87 +27,93 @@ coded as 68 tile rows (1088 lines).
      - Previous-frame offsets limited to 16 pixels each way, so the window is the 3x3 tiles around
        the co-located tile plus the next column. The current frame offers only (16, 0). Offsets are
        fixed a tile ahead, and the slots freed at a row end take the next row's first two columns.
-     - ``test=workload`` with every engine unaligned and tile-row starts, ``pixels_per_cycle`` at
-       least 0.999
+     - ``test=workload`` (two frames of 16x6 tiles, both previous-frame engines at unaligned offsets
+       plus the (16, 0) engine, read latency 20 to 60 cycles), ``pixels_per_cycle`` at least 0.999
    * - DR-02
      - After a core reset or an enable, previous-frame matches point into a frame the decoder never
        received whole.
      - high
      - ``PREV_VALID`` is set only after a whole coded frame with no reset, enable or change of size
        or base since. The frame header carries it, and the stream restarts with a frame header.
-     - ``test=core_reset``, ``test=ring_regs`` (enable in mid-stream), the testbench decoder restarting
-       at a frame without the flag
+     - ``test=reset_core``, ``test=ring``, ``test=config`` (enable toggled). The testbench's
+       decoder rejects ``PREV_VALID`` without a whole previous frame.
    * - DR-03
      - The last tile of a frame waits in build or emit until the next frame arrives, so its
        ``cs_last`` can wait for ever.
      - high
      - After a frame's last tile the stages advance with an empty tokenize stage.
-     - ``test=drain``, last word within two tile times plus the output queue
+     - ``test=workload`` and ``test=screen``, last word within 2 x 256 + 16 cycles of the last
+       pixel
    * - DR-04
      - A barrier at each tile boundary waits for the write of token 255 and for the whole west tile,
        so a tile takes about 260 cycles.
      - medium
      - Buffers are handed on stage by stage, token and histogram sets switch with token 0, and window
        rows become valid one by one.
-     - ``test=workload`` with the (16, 0) engine in use
+     - ``test=workload`` with the (16, 0) engine in use, which reports the cycles lost per tile
    * - DR-05
      - A cleared cache entry {0, 0} looks like a live black entry of frame 0, so a first black pixel
        is coded as a hit the decoder cannot follow.
      - medium
-     - Tag 0 marks a cleared entry, frames are numbered 1 to 255 with a clear at the wrap, and the
-       bypass compares index and tag.
-     - ``test=screen`` (frame opening with black, shared color and hash across a frame boundary),
-       ``test=tagwrap``
+     - Tag 0 marks a cleared entry, frames take the tags 1 to 255 with a clear at the wrap, and an
+       entry hits only with its frame's tag and the pixel's color.
+     - ``test=screen`` (frame opening with black, colors sharing a hash, a color running across
+       frame boundaries), ``test=tag_wrap`` (260 one-tile frames)
    * - DR-06
      - A core reset during a refill leaves beats owed, which then land in a new slot, and the reset
        drops ``fm_req_valid`` before ready.
      - high
      - A frame-memory guard, reset only when both domains are, completes the waiting request and
        drops the owed beats.
-     - ``test=core_reset`` with a refill half delivered and a beat in the first cycle after, with the
-       frame-memory protocol assertions
+     - ``test=reset_core``, with the reset 2 ns before an edge, a burst 16 to 32 of 48 beats in, a
+       request held and a beat in the first cycle after. Every run checks the frame-memory protocol.
    * - DR-07
      - A core reset clears the pass-through, so capture writes during and just before it are lost.
      - high
      - The pass-through has no reset and is flushed by the capture block's own valid.
-     - ``test=core_reset``, every word checked two cycles later
+     - the pass-through check in every run, across core resets, ring resets and both
    * - DR-08
      - The configuration toggle misses a reset on either side, so the core and the ring disagree
        after an even number of writes, and a frame start between two writes applies half a change.
      - high
-     - The core asks for a copy after its reset, the ring republishes after its own, and software
-       publishes through ``COMMIT``.
-     - ``test=ring_regs``, ``test=ring_reset``, each reset after an even and an odd number of writes
+     - Software publishes through ``COMMIT``. The ring side publishes its defaults after its own
+       reset, and republishes its committed bank while the core holds no copy.
+     - ``test=ring`` (core reset after 2 and 3 commits, ring reset after 3 and 4, both resets,
+       readback), ``test=reset_ring``
    * - DR-09
      - One configuration copy serves stages holding tiles of two frames, so a change hits tiles
        already tokenized.
      - high for revision B
-     - A snapshot taken at each frame's first pixel travels with every tile.
-     - ``test=ring_regs``, enable and palette bit toggled between one-tile frames with three in flight
+     - A snapshot taken at each frame's start travels with every tile.
+     - ``test=config`` (14 short frames back to back, ``ENABLE`` and ``PALETTE_EN`` toggled, writes
+       while the previous frame is coded, a change of size)
    * - DR-10
      - The rotator cut carries 600 to 900 west-east wires, against about 560 Metal3 tracks in a
        270 um band.
      - medium
      - The window band uses Metal3 and Metal5 and is at least 350 um tall.
-     - first global route, overflow and congestion at the rotator
+     - the placement reports stage (nets and tracks per west-east cut, global route), recorded in
+       runs/
    * - DR-11
      - The SRAMs latch their inputs late, so about 600 write and address pins miss hold by about
        0.75 ns with balanced clocks.
      - medium
      - SRAM clock pins on an early branch about 0.8 ns ahead of the registers.
-     - clock tree run, hold at both corners, hold-buffer count and SRAM clock arrival
+     - the clock plan from placement on and the clock tree stage, hold at both corners, recorded in
+       runs/
    * - DR-12
      - The cell estimate left out the buffer trees that the fanout limit of 8 forces, so four engines
        would land near 34,000 cells.
      - medium
      - The estimate includes the trees, the count as placed is defined before the clock tree, and
        ``NUM_ENGINES`` is set from the first synthesis and placement.
-     - first placement run, counts for 3, 4 and 5 engines
+     - first synthesis and placement for 3, 4 and 5 engines, recorded in runs/, which set
+       ``NUM_ENGINES`` to 3
    * - DR-13
      - With 40 um macro halos the 48% outline gives 64 to 70% density over the placeable area.
      - medium
      - Halos of 10 um, 20 um on the pin edge, and placeable density reported beside utilization.
-     - ``scripts/check_floorplan``, first placement run
+     - scripts/check_floorplan.tcl on the placed design (utilization and placeable density)
    * - SR-1
      - After a core reset the encoder guesses which buffer holds the previous frame. If capture went
        on alternating, it matches against a buffer partly overwritten by the next frame, and the
@@ -114,7 +121,8 @@ coded as 68 tile rows (1088 lines).
      - high
      - ``pix_buffer`` is sampled with each frame's first pixel, the previous frame is read from the
        buffer the last frame named, and ``PREV_VALID`` needs the two numbers to differ.
-     - ``test=buffers``, buffer numbers alternating across a core reset
+     - ``test=reset_core``, buffer numbers alternating across the reset. In every run each refill
+       request must be a tile of the previous frame's buffer.
    * - SR-2
      - A core reset cuts a tile packet before its ``cs_last``. The packetizer takes the following
        frame header as tile data, and the frame cannot be decoded while later frames use it as
@@ -122,7 +130,8 @@ coded as 68 tile rows (1088 lines).
      - high
      - ``cs_first`` marks the frame header word, and the packetizer drops an unfinished packet when it
        sees it.
-     - ``test=core_reset``, the testbench splitting packets by ``cs_first`` alone
+     - ``test=reset_core`` and ``test=ring``. The testbench's decoder drops a cut packet only at
+       ``cs_first``.
    * - SR-3
      - ``core_rst_n`` falling shortly before an edge closes ``fm_rsp_ready`` while the controller
        still takes a beat, so the guard's count is one short and a later refill is shifted.
@@ -130,7 +139,9 @@ coded as 68 tile rows (1088 lines).
      - The core reset is asserted on a ``core_clk`` edge, the guard's ports close from a register,
        and the rest of the core is reset a cycle later. Asynchronous assertion remains only while both
        resets are low.
-     - ``test=core_reset`` at several phases with beats flowing, responder beat-count assertion
+     - ``test=reset_core`` with the reset 2 ns before an edge and beats flowing, and the beat count
+       at the end of every run. Every run checks that the core's handshake outputs change only at
+       ``core_clk`` edges.
    * - SR-4
      - A single choice per pixel cannot decide palette coding at the end of a tile. A 17th color in
        the last pixel leaves palette-coded pixels without ordinary symbols, and engine hits leave
@@ -138,18 +149,20 @@ coded as 68 tile rows (1088 lines).
      - high for revision B
      - Every token carries its ordinary kind and residuals and, in revision B, a palette index and
        flag in bits 12 to 8. Both histograms are counted, and the builder chooses per tile.
-     - revision B ``test=screen`` with a 17th color at pixel 255
+     - none yet, since revision B is not built. The token format and the builder's budget leave
+       room for it.
    * - SR-5
      - Bytes sent right after a ring reset are lost while the node is still in reset, and the node
        then takes a later byte as the start of a message.
      - high
      - ``ring_in_ready`` and ``ring_out_ready``, low in reset, and first flags on byte 0. After reset
        the node drops bytes until a first flag.
-     - ``test=ring_reset`` with a byte in the first cycle after
+     - ``test=reset_ring``, with a first byte, and a cut message's next byte, offered in the first
+       cycle after the reset. Every run checks ``ring_in_ready`` low during a ring reset.
    * - SR-6
      - With 3 refill writes per 16 accesses a column takes 256 cycles plus latency, so the encoder
        falls to 0.86 pixel a cycle and misses 60 Hz.
      - high
-     - Refill takes every access the engines and the current-tile write leave free (7 of 16 with four
-       engines) and every cycle without a pixel. A column then takes 144 cycles plus latency.
-     - ``test=workload`` at 20 to 60 cycles of latency, ``test=stalls``
+     - Refill takes every access the engines and the current-tile write leave free (9 of 16 with
+       three engines) and every cycle without a pixel. A column then takes 144 cycles plus latency.
+     - ``test=workload`` at 20 to 60 cycles of latency, ``test=stalls`` at 60 cycles with gaps

@@ -47,27 +47,32 @@ port registers, with ``sg13g2_buf_4`` as the assumed driver and 10 fF as the ass
 Clocks and resets
 =================
 
-``core_clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, with no relation between them. In the
+``core_clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, with no relation between them. The
+crossings between them hold for any ``ring_clk`` period from 2 to 8 ``core_clk`` periods. In the
 ``shift`` mode both run at 25 MHz with ``scan_mode`` high. ``scan_en`` and ``scan_mode`` must be low in
 the ``func`` mode. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and each stays
 within one clock domain.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time without a clock.
 Each domain may be reset alone while the other runs, and the interface specification gives what each
-does. The release needs the domain's clock, and takes two or three edges of it. Asserting both
+does. The release needs the domain's clock. The core's ports open at the third ``core_clk`` edge
+after ``core_rst_n`` rises, and the ring takes its first byte at the fifth ``ring_clk`` edge at the earliest after
+``ring_rst_n`` rises. Asserting both
 resets together resets everything, including the frame-memory guard that remembers owed response
 beats. The chip top must therefore reset the DRAM controller's read port for this block whenever it
 holds both resets low at once, and never while only ``core_rst_n`` is low.
 
 After a core reset the encoder clears its color cache for 256 cycles with ``pix_ready`` low, then
-waits for the next frame start. After a ring reset the registers are back at their defaults, with the
-encoder disabled.
+takes and drops pixels until the next frame start. After a ring reset the registers are back at their
+defaults, with the encoder disabled.
 
 Pixel input and frame buffers
 =============================
 
 The capture block sends pixels tile by tile, tiles in raster order and pixels inside a tile in
-raster order, with ``pix_sof`` on pixel 0 of tile 0. A 1080-line frame is padded to 68 tile rows. The
+raster order, with ``pix_sof`` on pixel 0 of tile 0. The encoder holds the pixel with ``pix_sof``
+for about 200 cycles while it sets the frame up, and then takes one pixel a cycle. Pixels outside a
+frame are taken and dropped at one every two cycles. A 1080-line frame is padded to 68 tile rows. The
 capture block writes the same frame into frame memory in the tile layout of the interface
 specification, through the pass-through.
 
@@ -87,7 +92,8 @@ goes to. The capture block must follow these rules:
   frame f-1.
 
 The DRAM controller must return read responses in request order, and it must order a read after any
-write to the same address that reached it earlier.
+write to the same address that reached it earlier. The encoder keeps at most four read requests of
+48 beats outstanding.
 
 Pass-through
 ============
@@ -121,9 +127,11 @@ Register ring
 The ring runs on ``ring_clk`` with valid and ready in both directions. The upstream node must hold a
 byte until ``ring_in_ready`` is high, and the block holds a byte on ``ring_out`` until
 ``ring_out_ready`` is high. ``ring_in_ready`` is low while the ring logic is in reset, so no byte is
-lost at the end of a reset. Every message is three bytes with ``*_first`` high on byte 0. After a
-reset the node drops bytes until one with ``ring_in_first`` high arrives. The node number is the
-parameter ``NODE_ID`` (default 1), and the node adds at least one ``ring_clk`` cycle of latency.
+lost at the end of a reset. It also stays low in the first cycle after the reset. Every message is
+three bytes with ``*_first`` high on byte 0. After a reset the node drops bytes until one with
+``ring_in_first`` high arrives. The node number is the parameter ``NODE_ID`` (default 1). The node
+forwards a message once it has taken all three bytes, and passes at most one message every 4
+``ring_clk`` cycles.
 
 Power
 =====

@@ -12,7 +12,8 @@ Ports
 
 Every data port uses valid and ready. A transfer takes place at a rising clock edge at which both are
 high. The block never drops a valid it has raised before the transfer, except when a core reset cuts
-off ``cs_valid``, and it holds its data stable while it waits. The column "in reset" gives the value of
+off ``cs_valid`` or a ring reset cuts off ``ring_out_valid``, and it holds its data stable while it
+waits. The column "in reset" gives the value of
 an output while the logic behind it is in reset.
 
 Clocks, resets and scan
@@ -97,7 +98,7 @@ Pixel input (core_clk)
      - 1
      -
      - number of the frame buffer (0 or 1) into which the capture block writes this frame. Sampled
-       with the pixel that has ``pix_sof`` high.
+       while the pixel that has ``pix_sof`` high waits to be taken.
 
 Frame memory (core_clk)
 -----------------------
@@ -238,7 +239,7 @@ Register ring (ring_clk)
      - out
      - 1
      - 0
-     - the node takes the byte
+     - the node takes the byte. Also low in the first cycle after a ring reset.
    * - ``ring_in_first``
      - in
      - 1
@@ -280,7 +281,7 @@ Parameters
      - Default
      - Function
    * - ``NUM_ENGINES``
-     - 4
+     - 3
      - number of match engines, 3 to 5
    * - ``NODE_ID``
      - 1
@@ -294,24 +295,29 @@ register (1 to 255, and a value of 0 counts as 1). Pixels arrive tile by tile, t
 (tile n = ty * W + tx), and pixels inside a tile in raster order (p = row * 16 + col). A 1080-line
 frame is padded to 68 tile rows by the capture block.
 
-A frame starts with the pixel that has ``pix_sof`` high. When that pixel is taken, the core latches
-its configuration snapshot (the published copy of the registers that it holds) and samples
-``pix_buffer``. The frame ends after W * H * 256 pixels. If the snapshot has ``ENABLE`` low, the
-frame's pixels are taken and dropped, and nothing is sent for it. If the core holds no published copy
-yet (``STATUS`` bit 1 low, after a core reset), the frame waits with ``pix_ready`` low until the copy
-arrives, and then uses it.
+A frame starts with the pixel that has ``pix_sof`` high. The core does not take that pixel at once.
+When it is idle and sees the pixel offered, it latches its configuration snapshot (the published copy
+of the registers that it holds) and samples ``pix_buffer``, two ``core_clk`` edges after
+``pix_valid`` rises with ``pix_sof`` at the earliest. It then sets the frame up, fills the window for
+tile 0 and prepares row 0 while the pixel waits with ``pix_ready`` low, and takes it only then. This
+took about 200 cycles in the workload run, at a read latency of 20 to 60 cycles. The frame ends after
+W * H * 256 pixels. If the core holds no published copy yet (``STATUS`` bit 1 low, after a core
+reset), the frame start waits until the copy arrives, and then uses it.
 
-A pixel with ``pix_sof`` low while no frame is open (after a reset, or after a frame has ended) is
-taken and dropped. A pixel with ``pix_sof`` high always starts a new frame. If the previous frame was
-incomplete, its partial tile is dropped, and which of its complete tiles are still sent is free. A
-packet of it may be cut off without ``cs_last``, the new frame's header follows with ``cs_first``
-high, and the new frame has ``PREV_VALID`` low.
+If the snapshot has ``ENABLE`` low, nothing is sent for the frame and its pixels are taken and
+dropped. So is a pixel with ``pix_sof`` low while no frame is open (after a reset, or after a frame
+has ended). Dropped pixels are taken at one every two cycles.
+
+A pixel with ``pix_sof`` high always starts a new frame. If the previous frame was incomplete, its
+partial tile is dropped, its complete tiles are sent as usual, and the new frame follows with its own
+header and ``PREV_VALID`` low. No testbench run covers this case.
 
 Registers
 =========
 
 The registers sit on the ring side. Every register is 8 bits wide at an 8-bit address. Writes go to
-the staged registers, and reads return the staged value, not the published one.
+the staged registers, and reads return the staged value, not the published one. Every RW register
+stores and reads back all 8 bits, including the bits that have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +342,7 @@ the staged registers, and reads return the staged value, not the published one.
      - ``CTRL``
      - RW
      - 0x00
-     - [0] ``ENABLE``, [1] ``PALETTE_EN`` (stored and read back in revision A, without effect)
+     - [0] ``ENABLE``, [1] ``PALETTE_EN`` (without effect in revision A)
    * - 0x03
      - ``WIDTH``
      - RW
@@ -352,7 +358,7 @@ the staged registers, and reads return the staged value, not the published one.
      - RW
      - 0
      - base address of frame buffer 0 in 128-bit words, little-endian (0x08 holds bits 7:0). Bits
-       31:28 are stored and read back but not used.
+       31:28 are not used.
    * - 0x0C to 0x0F
      - ``BASE1``
      - RW
@@ -368,12 +374,13 @@ the staged registers, and reads return the staged value, not the published one.
      - ``ENGe_DX``
      - RW
      - 0
-     - signed backward x offset of a previous-frame engine, valid from -16 to 16
+     - signed backward x offset of a previous-frame engine, valid from -16 to 16. Outside that
+       range the engine is never offered.
    * - E + 2
      - ``ENGe_DY``
      - RW
      - 0
-     - signed backward y offset of a previous-frame engine, valid from -16 to 16
+     - signed backward y offset of a previous-frame engine, as ``ENGe_DX``
    * - 0x20
      - ``COMMIT``
      - WO
@@ -400,19 +407,25 @@ Publication
 -----------
 
 Writing ``COMMIT`` copies the staged registers into a held bank and flips a toggle. The core
-synchronizes the toggle and then captures the bank, so it never sees half a change. The core uses the
-captured copy only from the next frame start on. A publication reaches the core within 4
-``ring_clk`` periods and 4 ``core_clk`` periods after the last byte of the ``COMMIT`` message is
-taken at ``ring_in``. Software therefore writes the registers it wants to change, then ``COMMIT``.
+synchronizes the toggle and then captures the bank, so it never sees half a change. The bank stays
+unchanged for at least two ``ring_clk`` periods after each toggle edge, and the core captures it
+within four ``core_clk`` periods. The core uses the captured copy only from the next frame start on.
+A publication reaches the core within 4 ``ring_clk`` periods and 4 ``core_clk`` periods after the
+last byte of the ``COMMIT`` message is taken at ``ring_in``. Software therefore writes the registers
+it wants to change, then ``COMMIT``.
 
-After a ring reset the ring side publishes its defaults once. After a core reset the core asks the
-ring side for a copy, and the ring side publishes its committed bank again (not the staged
-registers). ``STATUS`` bit 1 is low from a core reset until that copy has arrived.
+After a ring reset the ring side publishes its defaults once. A core reset clears the core's copy,
+which goes back to the register defaults. While the ring side sees the core without a copy, it
+publishes its committed bank again (not the staged registers) every 4 ``ring_clk`` cycles, until the
+core has captured it. ``STATUS`` bit 1 is the core's copy flag, synchronized to ``ring_clk`` and so
+two ``ring_clk`` cycles late. It is low from a core reset until the copy has arrived.
 
-The core sends ``STATUS`` and ``FRAMES`` back to the ring side in the same way every 32 ``core_clk``
-cycles, so a read can lag the core by up to 32 ``core_clk`` and 4 ``ring_clk`` periods. After a ring
-reset alone they read 0 until the next update arrives. ``FRAMES`` is counted in the core, so it then
-shows the count since the last core reset again.
+``STATUS`` bit 0 and ``FRAMES`` come from a status bank that the core sends to the ring side in the
+same way every 32 ``core_clk`` cycles, so a read can lag the core by up to 32 ``core_clk`` and 4
+``ring_clk`` periods. After a ring reset alone they read 0 until the first bank arrives, about 10
+``ring_clk`` cycles later. During a core reset they keep their last values, and once the core has run
+for 32 cycles after it they read 0. ``FRAMES`` is counted in the core, so it always shows the count
+since the last core reset.
 
 Register ring protocol
 ======================
@@ -451,9 +464,10 @@ The ring carries messages of three bytes on ``ring_clk``. Byte 0 has the first f
      - read response
      - forwards it unchanged
 
-Messages for other nodes are forwarded unchanged. The node forwards every message in order, with at
-least one ``ring_clk`` cycle of latency, and sets ``ring_out_first`` on its byte 0. It acts on a
-message only when all three bytes have been taken.
+Messages for other nodes are forwarded unchanged. The node forwards every message in order and sets
+``ring_out_first`` on its byte 0. It acts on a message and starts forwarding it only when all three
+bytes have been taken, so byte 0 leaves one ``ring_clk`` cycle after byte 2 was taken at the
+earliest. At most one message passes every 4 ``ring_clk`` cycles.
 
 A byte with ``ring_in_first`` high always starts a new message. If it arrives in the middle of a
 message, the partial message is dropped and not forwarded. A byte with ``ring_in_first`` low that
@@ -690,8 +704,8 @@ The frame header is one word with both ``cs_first`` and ``cs_last`` high.
    * - [15:13], [7:0]
      - 0
 
-For example, the first frame after a core reset at 8x4 tiles with four engines has the header
-0x5CC5_0804_0000_1000.
+For example, the first frame after a core reset at 8x4 tiles with three engines has the header
+0x5CC5_0804_0000_0C00.
 
 Tile packet
 -----------
@@ -762,11 +776,12 @@ row bits [128k+127:128k].
 
 Every request reads one whole tile of the previous frame (address B + 48n, length 48), where B is
 ``BASEb`` of the buffer b that the previous frame named. Requests are made only for frames with
-``PREV_VALID`` set and at least one previous-frame engine enabled, and only for tiles inside the frame
-that the window of the current or the next tile can use (the 3x3 tiles around the co-located tile and
-the next column east). The order and timing of the requests are otherwise free. Responses must come
-back in request order. While a request waits for ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len``
-stay stable.
+``PREV_VALID`` set and at least one enabled previous-frame engine whose offsets lie within -16 to 16,
+and only for tiles inside the frame that the window of the current or the next tile can use (the 3x3
+tiles around the co-located tile and the next column east). The order and timing of the requests are
+otherwise free. At most four requests are outstanding, counting one that waits for
+``fm_req_ready``. Responses must come back in request order. While a request waits for
+``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay stable.
 
 The frame-memory guard tracks the response beats still owed and any request still waiting for
 ready. It is reset only while both resets are low, and it keeps the port consistent across a core
@@ -781,15 +796,17 @@ logic behind it is in reset.
 Core reset alone
 ----------------
 
-``core_rst_n`` is sampled on ``core_clk`` for both assertion and release. Apart from a request that
-was already waiting, no transfer takes place on a ``pix_``, ``fm_`` or ``cs_`` port at the fourth or
-any later edge after ``core_rst_n`` falls, until the reset has ended. Transfers at the first three
-edges complete normally and are counted. The ports open again no earlier than the third edge after
-``core_rst_n`` rises. A core reset alone:
+``core_rst_n`` is sampled on ``core_clk`` for both assertion and release. Take edge 1 as the first
+``core_clk`` edge at which ``core_rst_n`` is low. The frame-memory response port closes after edge 2
+and the ``pix_`` and ``cs_`` ports after edge 3, so apart from a request that was already waiting no
+transfer takes place on these ports at edge 4 or later until the reset has ended. Transfers before
+then complete normally and are counted. On release, with edge 1 the first edge at which
+``core_rst_n`` is high, the frame-memory guard opens after edge 2 and the rest of the core after
+edge 3. A core reset alone:
 
 * empties the pipeline and loses the tiles in flight, so the packet being sent is cut off without
   its ``cs_last``,
-* keeps the registers on the ring side, and the core asks for a fresh published copy,
+* keeps the registers on the ring side, which publishes its committed bank to the core again,
 * holds ``pix_ready`` low for the reset and for the 256 cycles that clear the cache afterwards,
 * drops pixels until the next pixel with ``pix_sof`` high, whose frame has ``PREV_VALID`` low and
   frame number 0,
@@ -803,14 +820,15 @@ edges complete normally and are counted. The ports open again no earlier than th
 Ring reset alone
 ----------------
 
-``ring_rst_n`` is asserted asynchronously and released on the second ``ring_clk`` edge after it
-rises. ``ring_out_valid`` is low from the assertion until the release, and ``ring_in_ready`` stays low
-for three more ``ring_clk`` cycles while the crossings settle. A message that was being forwarded is
-cut off. The registers return to their defaults, which disable the encoder, and the ring side
-publishes them once. The core finishes the frame in progress with the values it latched. A frame
-that starts later than 5 ``ring_clk`` and 4 ``core_clk`` periods after the release uses the
-defaults and is dropped, as are the following frames until software enables the encoder again. A
-frame that starts earlier may still use the previous copy.
+``ring_rst_n`` is asserted asynchronously. Take edge 1 as the first ``ring_clk`` edge at which
+``ring_rst_n`` is high. The ring logic leaves reset at edge 3 and raises ``ring_in_ready`` at edge 4,
+so the first byte can be taken at edge 5. ``ring_out_valid`` is low from the assertion until a message
+has been taken after the release, and a message that was being forwarded is cut off. The registers
+return to their defaults, which disable the encoder, and the ring side publishes them once, at
+edge 4. The core finishes the frame in progress with the values it latched. A frame whose pixel with
+``pix_sof`` is first offered later than 5 ``ring_clk`` and 4 ``core_clk`` periods after
+``ring_rst_n`` rises uses the defaults and is dropped, as are the following frames until software
+enables the encoder again. A frame that starts earlier may still use the previous copy.
 
 Both resets
 -----------
@@ -832,10 +850,10 @@ the order is not specified and the stream is the same either way.
    * - Case
      - Outcome
    * - cache lookup and cache write on one index in the same or neighbouring cycles
-     - The lookup of pixel i sees the writes of every earlier pixel of the frame, including pixels
-       i-1 and i-2 whose writes are still in flight. Those are compared by index and frame tag and
-       bypass the SRAM, so the SRAM's own result for a read and a write on one address in one cycle
-       is never used. A write of the previous frame never hits, because its tag differs.
+     - The lookup of pixel i sees the writes of every earlier pixel of the frame. Pixel i-1 writes in
+       the cycle in which pixel i reads, so that write is compared by index and replaces the read
+       data, and the SRAM's own result for a read and a write on one address in one cycle is never
+       used. An entry written in an earlier frame never hits, because its frame tag differs.
    * - cache clear and pixel lookups
      - never meet, because ``pix_ready`` is low for the whole clear (256 cycles after a core reset,
        and at a frame start when the frame tags wrap, at most once every 255 frames)
@@ -849,12 +867,11 @@ the order is not specified and the stream is the same either way.
    * - ``COMMIT`` while a frame starts
      - A ``COMMIT`` whose last byte is taken at least 4 ``ring_clk`` and 4 ``core_clk`` periods
        before ``pix_valid`` first rises with ``pix_sof`` applies to that frame. One whose last byte is
-       taken after the ``pix_sof`` pixel is taken applies from the next frame on, unless that frame
-       is still waiting for its copy after a core reset. In between either is allowed, but a frame
-       always uses one whole copy.
+       taken after the ``pix_sof`` pixel is taken applies from the next frame on. In between either
+       is allowed, but a frame always uses one whole copy.
    * - ``COMMIT`` and a republication after a core reset
      - free, both publish the committed bank and the later one wins
-   * - copy request from the core while the ring is in reset
+   * - core without a published copy while the ring is in reset
      - served by the publication of the defaults that follows the ring reset. Until then
        ``STATUS`` bit 1 stays low and a frame that starts waits for the copy. The defaults then
        disable it, so its pixels are dropped.
@@ -867,8 +884,8 @@ the order is not specified and the stream is the same either way.
        engines need for it are loaded, so ``pix_ready`` stays low until then. The stream is
        unchanged.
    * - response beat in the first cycle after a core reset
-     - taken and dropped if beats are still owed from before the reset, otherwise not taken
-       (``fm_rsp_ready`` low)
+     - not taken in that cycle, because ``fm_rsp_ready`` stays low until the guard opens. It is
+       then taken and dropped as a beat owed from before the reset.
    * - ring byte in the first cycle after a ring reset
      - not taken while ``ring_in_ready`` is low. The upstream node holds it, and it is taken once
        ready is high. It starts a message if it has ``ring_in_first`` high, and is dropped

@@ -7,14 +7,13 @@ captured desktop as tiles of 16x16 pixels of 24-bit RGB, one pixel per core cycl
 pixel as a match into earlier tiles, a hit in a color cache, or a predicted residual. Each tile gets
 its own length-limited canonical Huffman codes, and the coded tiles leave as a 64-bit stream to the
 network packetizer. The block is built in IHP SG13G2 at 133 MHz (7.52 ns) as one flat level,
-``privas_scc``, with 12 SRAM macros and about 30,500 standard cells as placed.
+``privas_scc``, with 12 SRAM macros. The requirements plan about 30,500 standard cells as placed.
 
 The chip has one encoder, sized for a 1920x1080 display at 60 Hz. Revision A is the design described
 here. Revision B adds palette mode on the same floorplan and is described at the end.
 
-Every size, count and timing figure in this document is an estimate derived from the kit's views until
-synthesis and placement measure it. Places where a measured figure belongs
-say which run fills them in.
+Cell counts in this document, and the areas derived from them, are estimates from the kit's views.
+What synthesis, placement and the later stages measure is recorded in runs/.
 
 Data flow
 =========
@@ -45,10 +44,10 @@ rotate between them. Tile n is written into token buffer n mod 3.
 
 A pixel goes through the tokenize stage as follows. The ingest takes it from the pixel port and
 transforms it to green-difference form (R-G, G, B-G, each modulo 256). It predicts each channel from
-its left, upper and upper-left neighbours inside the tile and keeps the residual bytes. Two cycles
-before the pixel's choice, the color cache is read at the pixel's hash, and every match engine
-compares the pixel with its reference pixel. The hit bits are registered, and in the choice cycle the
-tokenizer picks one of a match, a cache hit or a residual. It writes a 48-bit token into the tile's
+its left, upper and upper-left neighbours inside the tile and keeps the residual bytes. The color
+cache is read at the pixel's hash three cycles before the pixel's choice, and every match engine
+compares the pixel with its reference pixel in the cycle before the choice. All hit bits are
+registered, and in the choice cycle the tokenizer picks one of a match, a cache hit or a residual. It writes a 48-bit token into the tile's
 buffer and counts the token's kind and residual classes in the tile's histograms. The pixel's color
 is written into the cache at its hash whatever its token kind.
 
@@ -65,8 +64,11 @@ reads one token a cycle, the pipeline sustains one pixel a cycle with the stream
 
 The coded stream depends on the pixels and the configuration only. Frame-memory latency and stream
 back-pressure change when words leave, never which words leave, and the testbench relies on that.
-Each frame is coded with a configuration snapshot taken at its first pixel, and the snapshot travels
-with every tile through tokenize, build and emit.
+Each frame is coded with a configuration snapshot, and the snapshot travels with every tile through
+tokenize, build and emit. We take the snapshot as soon as the frame's first pixel is offered, and
+hold that pixel until the frame is set up, the window holds what tile 0 needs and the engines have
+loaded their row-0 segments. The workload run measured about 200 cycles for this at a read latency
+of 20 to 60 cycles. From then on the port takes one pixel a cycle.
 
 Units
 =====
@@ -84,8 +86,8 @@ Units
        window the completed tile row.
      - 2,500
    * - ``scc_cache``
-     - 256-entry color cache in the two-port 256x32. Lookup two cycles ahead of the choice, bypass
-       of the writes still in flight, clear after reset and at a tag wrap.
+     - 256-entry color cache in the two-port 256x32. Lookup three cycles ahead of the choice, bypass
+       of the previous pixel's write, clear after reset and at a tag wrap.
      - 900
    * - ``scc_window``
      - 16 tile slots in eight 256x48 banks, refill requests, the refill gearbox (three 128-bit
@@ -133,31 +135,15 @@ standard cells come to about 0.85 mm2.
 Sizing parameter
 ----------------
 
-``NUM_ENGINES`` sets the number of match engines, from 3 to 5, planned 4. It is set once after the
-first synthesis to the value whose count as placed lies nearest 30,500, and then left alone. The
-count as placed is the number of standard cells in the placed database after timing repair and before
-the clock tree, without fill, tap or decap cells, and it includes the buffer trees on scan enable,
-reset and ties.
+``NUM_ENGINES`` sets the number of match engines, from 3 to 5. It is set once after the first
+synthesis to the value whose count as placed lies nearest 30,500, and then left alone. The count as
+placed is the number of standard cells in the placed database after timing repair and before the
+clock tree, without fill, tap or decap cells, and it includes the buffer trees on scan enable, reset
+and ties.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``NUM_ENGINES``
-     - Estimate
-     - First synthesis
-     - As placed
-   * - 3
-     - 29,100
-     - to be measured
-     - to be measured
-   * - 4
-     - 31,100
-     - to be measured
-     - to be measured
-   * - 5
-     - 33,100
-     - to be measured
-     - to be measured
+We synthesized and placed all three values. Every count came out well above both the estimates
+above and 30,500, so three engines lies nearest and ``NUM_ENGINES`` is 3. The counts, and where the
+cells beyond the estimate come from, are in runs/.
 
 The per-pixel choice
 ====================
@@ -170,7 +156,8 @@ bit, which is already present as a spare input tied low. The rule itself, with t
 in the interface specification.
 
 We give the loop at most 70% of the period at placement (5.26 ns), although the pick needs far less,
-so that the palette term of revision B still fits without touching the floorplan.
+so that the palette term of revision B still fits without touching the floorplan. The placement
+reports give the loop's share of the period.
 
 Match search and window
 =======================
@@ -201,10 +188,11 @@ Bank schedule
 -------------
 
 The banks are single-port, so the window runs a fixed schedule of 16 accesses per tile row, aligned
-with the pixel column being accepted. Each engine reads the two tile rows of its next reference
-segment (left and right tile), and one access writes the completed row of the current tile. Refill
-takes every access that the engines and the current-tile write leave free, and also every cycle in
-which no pixel advanced.
+with the column of the pixel that issues. At column 0 the tile row that the ingest finished last
+is written into its current-frame slot. At columns 2e+1 and 2e+2 engine e reads the two tile rows of its next reference segment (left
+and right tile), the second only for an offset that is not a multiple of 16. Refill takes every
+access that the engines and the current-tile write leave free, and also every cycle in which no pixel
+issued.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +218,8 @@ which no pixel advanced.
      - 5 of 16
      - 0.31
 
-For four engines, one arrangement is engine e at accesses 2e and 2e+1, the current-tile write at
-access 8 and refill at accesses 9 to 15. The exact arrangement is internal and not visible at the
-ports.
+With three engines, refill therefore has at least columns 7 to 15. The arrangement is internal and
+not visible at the ports.
 
 Refill rate and window fill
 ---------------------------
@@ -250,7 +237,9 @@ the new column at once. With the column fetched north to south, that row is the 
 99 beats (106 cycles with 5 engines). A read latency up to about 140 cycles (130 with 5 engines) is
 therefore absorbed without a stall, which leaves a wide margin over the 20 to 60 cycles expected of
 the DRAM controller. After a pause in frame memory, refill catches up at the full port rate, because
-the column uses only 144 of the 256 beats of a tile time (56%).
+the column uses only 144 of the 256 beats of a tile time (56%). At most four tile requests are
+outstanding, and a column is requested only once every earlier request for its slots has been
+written.
 
 Memories
 ========
@@ -315,10 +304,12 @@ Uncertainty is 225 ps for setup and 50 ps for hold in both modes, with 5% OCV. S
 the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
 
 The core clock tree meets the kit's fanout limit of 8 and has one early branch for the 12 SRAM clock
-pins. The match engines' segment registers are clocked through ``scc_clock_gate`` (an
-``sg13g2_slgcp_1`` inside), enabled only when a segment loads. The ring clock tree is small and stays
-in the south streets. Insertion delay and skew at the registers, and the SRAM clock arrival against
-the registers' mean, are to be measured at the clock tree run.
+pins. Wide registers that load only now and then are clocked through ``scc_clock_gate`` (an
+``sg13g2_slgcp_1`` inside): the engines' segments, the pixel history and frame snapshot, the
+histogram sets and tile descriptors, the rotator's held row and the refill rows. With three engines
+that makes 16 gates. The ring clock tree is small and stays in the south streets. Insertion delay and
+skew at the registers, and the SRAM clock arrival against the registers' mean, are measured at the
+clock tree stage and recorded in runs/.
 
 Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. The ring reset is
 asserted asynchronously and released through two flops on ``ring_clk``. The core reset is sampled on
@@ -329,8 +320,13 @@ later. The pass-through has no reset. What a reset of each domain alone does is 
 specification.
 
 Configuration crosses from ``ring_clk`` to ``core_clk`` as a held register bank qualified by a
-synchronized toggle, and status crosses back the same way. Every crossing has a maximum delay of one
-core period and no other timing exception.
+synchronized toggle, and status crosses back the same way. The configuration bank stays unchanged
+for two ring cycles (80 ns) after each toggle edge and the core captures it within four core cycles
+(30 ns). The status bank is refreshed every 32 core cycles (240 ns) and the ring side captures it
+within four ring cycles (160 ns). The crossings therefore need a ring period between 2 and 8 core
+periods, and 25 MHz against 133 MHz gives 5.3. Every path between the clocks, and from the two reset
+inputs, is bounded to one core period, with hold not checked on them because the synchronizers
+decide the cycle. There is no other timing exception.
 
 In the ``shift`` mode both clocks run at 25 MHz, ``scan_mode`` holds every clock gate open and makes
 the reset synchronizers transparent. Eight scan chains are stitched by location after global
@@ -457,20 +453,20 @@ The rotator sits in the middle of the window band with the engines on both sides
 wires cross the densest west-east cut. Metal3 and Metal5 have a 0.42 um pitch, so 351.5 um gives 837
 tracks on each layer, or 1,674 in all. Over the logic bands Metal5 carries no straps, so all of them
 are open to signals. A 270 um band would give 643 tracks a layer, which is why the band is at least
-350 um tall. The track budget per cut and the overflow at the rotator are to be measured at the
-first global route.
+350 um tall. The placement reports stage counts the nets and tracks of each west-east cut and runs a
+global route, and runs/ records the busiest cut.
 
 Placeable area and density
 --------------------------
 
-With halos the macros block 1.130 mm2, which leaves 1.514 mm2 placeable. At 48% utilization the
-standard cells take 0.848 mm2, so the placement density over the placeable area is about 56%, and
-about 61% at revision B's 52%. We report both figures.
+With their halos, and with the rows cut around them, the macros block about 1.16 mm2, which leaves
+about 1.48 mm2 placeable. At 48% utilization the standard cells take 0.848 mm2, so the placement
+density over the placeable area is about 57%, and about 62% at revision B's 52%. We report both
+figures, and scripts/check_floorplan.tcl checks them on the placed design.
 
 The window band (0.81 mm2) holds about 14,500 of the estimated cells and the entropy band
 (0.43 mm2) about 12,400. The entropy logic therefore also uses the edge columns and streets beside
-the two southern macro rows, and we expect it to be the denser band. The density per band is to be
-measured at the first placement run.
+the two southern macro rows, and we expect it to be the denser band.
 
 Pins
 ----
@@ -544,18 +540,25 @@ A 1080-line frame is padded by the capture block to 68 tile rows, so the encoder
 pixels, 120 x 68 = 8,160 tiles a frame. At 60 Hz that needs 125.3 Mpixel/s. At 133 MHz a frame time
 is 2,216,667 cycles against 2,088,960 pixels, which leaves 127,707 cycles a frame (5.8%) for frame
 starts, the first tile's window prologue and the cache clear at a tag wrap (256 cycles every 255
-frames). Within a frame the encoder takes one pixel a cycle. The workload run reports
-``FIGURE pixels_per_cycle``, the pixels accepted over the core cycles from the first to the last
-pixel of its last frame with the stream always ready, and the goal is at least 0.999.
+frames). A frame start costs about 200 cycles of that (see the data flow above). Within a frame the
+encoder takes one pixel a cycle. The workload run reports ``FIGURE pixels_per_cycle``, the pixels of
+its last frame over the core cycles from the acceptance of the frame's first pixel to that of its
+last, with the stream always ready. The goal is at least 0.999. The time before the first pixel is
+accepted is left out, and the testbench prints it separately.
 
 Stream
 ------
 
 A raw tile is 18 header bits and 6,144 residual bits, which pads to 97 words. A tile is coded only
 when its token payload is below 6,144 bits, and its header is 18 + 14 x ``NUM_ENGINES`` + 105 bits
-(179 with four engines, 193 with five). So no tile takes more than 99 words, 38.7% of the 256 cycles
-of a tile time, or 24.75 bits a pixel. At 1920x1088x60 that is at most 3.10 Gbit/s on a port of
-8.51 Gbit/s. The emitter is limited by reading one token a cycle, not by the port.
+(165 with three engines, 193 with five). So no tile takes more than 99 words, 38.7% of the 256
+cycles of a tile time, or 24.75 bits a pixel. At 1920x1088x60 that is at most 3.10 Gbit/s on a port
+of 8.51 Gbit/s.
+
+The emitter is limited by reading one token a cycle, not by the port. It reads the 256 tokens of
+consecutive tiles with no gap between them. The whole header words of a tile are queued as one
+marker and expanded at the port, so they cost no token cycle, and the last word of a tile leaves 266
+or 267 cycles after its first token read. The word queue holds 8 words.
 
 Frame memory
 ------------
@@ -570,15 +573,16 @@ Table builder
 The builder has one tile time, 256 cycles, because there are only three token buffers. It must
 finish the four alphabets within 200 cycles of accepting a tile. The other 56 cycles cover the
 write of the last token, the hand-off of the histograms and the emitter's start on the new tables.
-Revision B adds a fifth alphabet of 16 palette symbols within the same 200 cycles. The builder's
-cycle count is to be measured in its unit test and again in the workload run.
+As built, the builder takes 88 to 124 cycles, depending on how many symbols each alphabet uses.
+Revision B adds a fifth alphabet of 16 palette symbols within the same 200 cycles, which we estimate
+brings it to 175 to 190 cycles.
 
 Drain
 -----
 
 After the last tile of a frame the stages advance with an empty tokenize stage, so the last word of
-a frame leaves within two tile times (512 cycles) plus the depth of the emitter's word queue
-(8 words) after its last pixel is accepted, even when no further pixels come.
+a frame leaves within two tile times and 16 cycles (528 cycles) after its last pixel is accepted,
+even when no further pixels come. The testbench holds the workload and screen runs to this limit.
 
 Port timing
 -----------
@@ -642,7 +646,7 @@ Choice loop
 -----------
 
 At most 70% of the period at placement, 5.26 ns, measured from the clock of the last-choice register
-through the pick back to its D pin. The figure is to be measured at the first placement run.
+through the pick back to its D pin.
 
 Utilization
 -----------
@@ -689,8 +693,12 @@ Verification
 ============
 
 A Python reference model encodes a frame sequence bit for bit, and its decoder rebuilds the pixels
-from the stream. The self-checking testbench compares every stream word with the model's and the
-decoded pixels with the input. It is written from the interface specification, and its runs are:
+from the stream. The model also writes the testbench's cases into tests/cases/. The self-checking
+testbench compares every stream word with the model's and decodes the stream on its own, comparing
+every pixel with the input. It is written from the interface specification. In every run it also
+checks the pass-through two cycles after each input, the frame-memory and stream handshakes, that
+every refill request is a tile of the previous frame's buffer, the port values while a domain is in
+reset, and that the core's handshake outputs change only at ``core_clk`` edges. Its runs are:
 
 .. list-table::
    :header-rows: 1
@@ -699,32 +707,47 @@ decoded pixels with the input. It is written from the interface specification, a
    * - Run
      - Content
    * - ``test=workload``
-     - two frames of at least 64 tiles, screen-like content, every engine on an unaligned
-       previous-frame offset plus the (16, 0) engine, frame-memory latency 20 to 60 cycles, stream
-       always ready. Prints ``FIGURE pixels_per_cycle`` and gives the activity for power.
+     - two frames of 16x6 tiles of desktop content, the second scrolled in bands by the offsets of
+       two previous-frame engines at (7, 5) and (-15, -13), plus the (16, 0) engine.
+       Frame-memory latency 20 to 60 cycles and the stream always ready. Prints
+       ``FIGURE pixels_per_cycle``, reports the cycles lost per tile, checks the drain limit and gives
+       the activity for power.
    * - ``test=random``
-     - random pixels, raw tiles
+     - frames of 4x2 tiles of random pixels (raw tiles) mixed with flat and text tiles, three coded
+       tiles whose class codes need the length limit and have tied weights, and two frames one tile
+       row high that read the previous frame. Random gaps on the pixel, stream and frame-memory
+       ports.
    * - ``test=screen``
-     - matches and cache hits, a frame that opens with black, a frame boundary where the last pixels
-       of one frame and the first of the next share a color and hash
-   * - ``test=tagwrap``
-     - more than 255 one-tile frames, across a cache tag wrap
+     - four frames of 6x4 tiles with matches and cache hits at the extreme offsets, distinct colors
+       on one hash, a first frame that opens with black, and frames that open with the color that
+       the previous frame ended on. Checks the drain limit.
+   * - ``test=tag_wrap``
+     - 260 one-tile frames, across a cache tag wrap. Frames f and f + 255 share colors at indices
+       that no other frame uses.
    * - ``test=stalls``
-     - stream and frame-memory stalls at tile and frame boundaries
-   * - ``test=core_reset``
-     - core reset alone in mid-traffic with a refill half delivered and a response beat in the first
-       cycle after it, pass-through traffic across it
-   * - ``test=ring_reset``
-     - ring reset alone in mid-traffic with a ring byte in the first cycle after it
-   * - ``test=ring_regs``
-     - register traffic with commits, readback, each reset after an even and an odd number of
-       writes, enable and palette bit toggled between frames with three one-tile frames in flight
-   * - ``test=buffers``
-     - frame buffer numbers alternating across a core reset
-   * - ``test=drain``
-     - a last frame followed by no pixels
+     - four frames of 4x3 tiles with stream and frame-memory stalls of up to 300 cycles at tile and
+       frame boundaries, a read latency of 60 cycles and random gaps. Run again with ``+seed=7``.
+   * - ``test=reset_core``
+     - a core reset alone in mid-frame, asserted 2 ns before an edge with a refill burst partly
+       delivered and a request waiting, and released with a pixel, a beat and stream ready waiting
+       in the first cycle after. ``pix_buffer`` alternates across it, stray pixels come before the
+       next frame, and a second core reset falls between frames. Both resets then fall in mid-frame,
+       again with a refill partly delivered.
+   * - ``test=reset_ring``
+     - a ring reset alone while the core codes, once between messages and once inside one, with the
+       cut message's next byte and a read waiting from inside the reset. The next frame runs on the
+       defaults and is dropped.
+   * - ``test=ring``
+     - register traffic with commits, readback and messages for other nodes, a write and readback of
+       every engine register (engine 4 and absent engines included), core resets after an even and an
+       odd number of commits, ring resets likewise, and both resets at once
+   * - ``test=config``
+     - 14 short frames back to back (one tile each, two of them 2x1) with ``ENABLE`` and
+       ``PALETTE_EN`` toggled, the next frame's registers written while the previous one is coded, and
+       a change of size
 
-Sign-off covers both modes at the slow and fast corners with extracted parasitics, for revision A
-and revision B. The project's own scripts add the scan flush through every chain, a four-state
-simulation after reset, utilization and placeable density, the cell count as placed, skew and
-insertion delay, and the comparison of the two revisions.
+Sign-off is to cover both modes at the slow and fast corners with extracted parasitics, for revision
+A and revision B. The project's own scripts are to add the scan flush through every chain, a
+four-state simulation after reset, the cell count as placed, skew and insertion delay, and the
+comparison of the two revisions. So far scripts/check_floorplan.tcl checks the placed design against
+the floorplan and scan targets, utilization and placeable density included.
