@@ -275,7 +275,8 @@ module privas_scc_tb;
       bit accepted;
 
       // A core reset meant for this frame must come before its last tile
-      if (i == count - 256 && during == EVENT_CORE_RESET && i >= trigger) wait (abort_frame);
+      if (i == count - 256 && (during == EVENT_CORE_RESET || during == EVENT_BOTH_RESETS) && i >= trigger)
+        wait (abort_frame);
       if (abort_frame) return;
       if (i % 256 == 0 && i != 0 && boundary_stalls[STALL_MEMORY_TILE] && $urandom_range(99) < 30)
         frame_memory.stall($urandom_range(boundary_cycles, 1));
@@ -342,9 +343,9 @@ module privas_scc_tb;
       write_changed(REG_BASE0 + 8'(i), 8'(frame_field(f, FRAME_REGISTERS + 3) >> (8 * i)));
       write_changed(REG_BASE1 + 8'(i), 8'(frame_field(f, FRAME_REGISTERS + 4) >> (8 * i)));
     end
-    for (int e = 0; e < engines && e < 4; e++) begin
+    for (int e = 0; e < engines; e++) begin
       for (int k = 0; k < 3; k++)
-        write_changed(REG_ENGINE + 8'(4 * e + k), 8'(frame_field(f, FRAME_REGISTERS + 5 + 3 * e + k)));
+        write_changed(engine_group(e) + 8'(k), 8'(frame_field(f, FRAME_REGISTERS + 5 + 3 * e + k)));
     end
     if (frame_field(f, FRAME_COMMIT) != 0) begin
       ring.write(REG_COMMIT, 8'($urandom()));
@@ -381,14 +382,26 @@ module privas_scc_tb;
     ring.check_read(REG_HEIGHT);
   endtask
 
+  // Every engine register, those of absent engines too, takes its own value and keeps it through the later
+  // writes. Absent engines keep theirs through the run, which must then not change the stream.
+  task automatic register_sweep();
+    for (int e = 0; e < 5; e++) begin
+      for (int k = 0; k < 3; k++) ring.write(engine_group(e) + 8'(k), 8'(8'h31 + 16 * e + 5 * k));
+    end
+    ring.write(8'h27, 8'hA5);
+    for (int e = 0; e < 5; e++) begin
+      for (int k = 0; k < 4; k++) ring.check_read(engine_group(e) + 8'(k));
+    end
+  endtask
+
   task automatic readback();
     logic [7:0] addresses[] = '{REG_ID, REG_PARAMS, REG_CTRL, REG_WIDTH, REG_HEIGHT, 8'h05, 8'h13, 8'h23, 8'hFF,
                                 REG_COMMIT};
     logic [7:0] value;
     foreach (addresses[i]) ring.check_read(addresses[i]);
     for (int i = 0; i < 8; i++) ring.check_read(REG_BASE0 + 8'(i));
-    for (int e = 0; e < run_field(RUN_NUM_ENGINES) && e < 4; e++) begin
-      for (int k = 0; k < 3; k++) ring.check_read(REG_ENGINE + 8'(4 * e + k));
+    for (int e = 0; e < 5; e++) begin
+      for (int k = 0; k < 3; k++) ring.check_read(engine_group(e) + 8'(k));
     end
     ring.read(REG_STATUS, value);
     if (value[1] !== 1'b1 && !core_event_busy) fail($sformatf("STATUS %h: the core holds no published copy", value));
@@ -403,6 +416,7 @@ module privas_scc_tb;
     end
     else begin
       ring_event_busy = 1;
+      reset_effective = 0;
     end
   endfunction
 
@@ -411,7 +425,7 @@ module privas_scc_tb;
       EVENT_CORE_RESET: core_reset(mid_frame);
       EVENT_RING_RESET: ring_reset(0);
       EVENT_RING_RESET_IN_MESSAGE: ring_reset(1);
-      EVENT_BOTH_RESETS: both_resets();
+      EVENT_BOTH_RESETS: both_resets(mid_frame);
       default: fail($sformatf("unknown event %0d", kind));
     endcase
   endtask
@@ -420,24 +434,25 @@ module privas_scc_tb;
     return frame_memory.request_address.size() != 0 && frame_memory.beat >= 16 && frame_memory.beat <= 32;
   endfunction
 
-  task automatic core_reset(bit refill);
+  // One request is let through and the next held, so a burst is half delivered and a request waits
+  task automatic hold_refill();
     int waited = 0;
-    // Only a reset in mid-frame cuts the pixels of the frame
-    if (refill) begin
-      // Hold requests back so one waits through the reset
-      // One request is let through and the next held, so a burst is half delivered and a request waits
-      frame_memory.request_allowance = 0;
-      while (fm_req_valid !== 1'b1 && waited < 6000) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      frame_memory.request_allowance = 1;
-      while (!(half_delivered() && fm_req_valid === 1'b1) && waited < 6000) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      if (!half_delivered()) fail("no refill was in flight for the core reset");
+    frame_memory.request_allowance = 0;
+    while (fm_req_valid !== 1'b1 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
     end
+    frame_memory.request_allowance = 1;
+    while (!(half_delivered() && fm_req_valid === 1'b1) && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!half_delivered()) fail("no refill was in flight for the reset");
+  endtask
+
+  task automatic core_reset(bit refill);
+    // Only a reset in mid-frame cuts the pixels of the frame
+    if (refill) hold_refill();
 
     // Asserted 2 ns before an edge, as a beat may be on the move
     @(posedge core_clk);
@@ -501,15 +516,18 @@ module privas_scc_tb;
     ring_event_busy = 0;
   endtask
 
-  task automatic both_resets();
+  task automatic both_resets(bit refill);
+    if (refill) hold_refill();
     @(posedge core_clk);
     #(period_ns * 0.3);
     core_rst_n = 0;
     ring_rst_n = 0;
     core_in_reset = 1;
     ring_in_reset = 1;
+    abort_frame = refill;
     ring.ring_reset();
-    $display("note %0t: both resets", $time);
+    $display("note %0t: both resets, %0d beats owed, request waiting %0d", $time, frame_memory.owed(), fm_req_valid);
+    reset_effective = 1;
     repeat (20) @(posedge core_clk);
     #1.1;
     ring_rst_n = 1;
@@ -520,6 +538,7 @@ module privas_scc_tb;
     current_session++;
     sink.next_session();
     repeat (8) @(posedge ring_clk);
+    frame_memory.request_allowance = -1;
     ring_event_busy = 0;
   endtask
 
@@ -727,6 +746,7 @@ module privas_scc_tb;
     ring.check_read(REG_FRAMES);
     if (errors != 0) finish_fail($sformatf("register ring or NUM_ENGINES (%0d in the cases) does not match",
                                            run_field(RUN_NUM_ENGINES)));
+    if (run_field(RUN_REGISTER_SWEEP) != 0) register_sweep();
 
     run_frames();
     finish_run();

@@ -28,6 +28,7 @@ package scc_tb_pkg;
   localparam int RUN_LAST_PREV_VALID = 17;
   localparam int RUN_LAST_FRAMES = 18;
   localparam int RUN_RING_TRAFFIC = 19;
+  localparam int RUN_REGISTER_SWEEP = 20;
 
   // Boundary stall bits
   localparam int STALL_SINK_TILE = 0;
@@ -78,6 +79,7 @@ package scc_tb_pkg;
   localparam logic [7:0] REG_BASE0 = 8'h08;
   localparam logic [7:0] REG_BASE1 = 8'h0C;
   localparam logic [7:0] REG_ENGINE = 8'h10;
+  localparam logic [7:0] REG_ENGINE4 = 8'h24;
   localparam logic [7:0] REG_COMMIT = 8'h20;
   localparam logic [7:0] REG_STATUS = 8'h21;
   localparam logic [7:0] REG_FRAMES = 8'h22;
@@ -109,6 +111,11 @@ package scc_tb_pkg;
 
   function automatic int frame_field(int frame, int index);
     return int'(frame_table[frame * FRAME_WORDS + index]);
+  endfunction
+
+  // Engine 4's group sits above COMMIT, STATUS and FRAMES
+  function automatic logic [7:0] engine_group(int engine);
+    return (engine == 4) ? REG_ENGINE4 : REG_ENGINE + 8'(4 * engine);
   endfunction
 
   function automatic void fail(string text);

@@ -53,8 +53,9 @@ module scc_tb_ring_master (
   function automatic bit is_rw(logic [7:0] address);
     if (address == REG_CTRL || address == REG_WIDTH || address == REG_HEIGHT) return 1;
     if (address >= REG_BASE0 && address <= 8'h0F) return 1;
-    // Engine 4 would sit on COMMIT, STATUS and FRAMES, so the bench leaves it alone
-    if (address >= REG_ENGINE && address < REG_COMMIT && address[1:0] != 2'b11) return 1;
+    for (int e = 0; e < 5; e++) begin
+      if (address >= engine_group(e) && address <= engine_group(e) + 8'd2) return 1;
+    end
     return 0;
   endfunction
 
