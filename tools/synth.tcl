@@ -22,15 +22,17 @@ foreach memory $memories {
 }
 
 # Cells left to the flow
-# Scan flops come in when the flow swaps every register, delay cells with hold repair, and clock gates only where
-# the RTL places them. dfrbp_2 is left out as in the kit's own flow setup.
+# Scan flops come in when the flow swaps every register, and delay cells with hold repair. dfrbp_2 is left out as
+# in the kit's own flow setup. The kit bars sg13g2_slgcp_1, which is named below as the clock gate and is used for
+# nothing else.
 set_dont_use {
-    sg13g2_sdf* sg13g2_dlygate* sg13g2_dl?r* sg13g2_dlhq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_sdf* sg13g2_dlygate* sg13g2_dl?r* sg13g2_dlhq_1 sg13g2_lgcp_1 sg13g2_sighold
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2
 }
 
-# Ties share a buffer for every eight pins, which keeps the tie nets within the fanout limit
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -group 8
+# One tie cell for each value, without buffers, since layout gives the tied pins their own ties and then shares
+# them out
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Registers as written
 # Constant and equal registers stay, so that the netlist pairs with the RTL register by register, and none
@@ -39,8 +41,22 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates for load enables
+# Eight registers at most behind a gate, the fanout limit, so layout needs no tree behind it. The gate's test
+# enable is tied low here and joined to scan_en when the flow swaps in the scan flops.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+
 read_rtl -top privas_scc -include [file join [pwd] rtl] -parameter NUM_ENGINES=$engines {*}$sources
 read_sdc -read_dir /opt/signoff [file join [pwd] constraints privas_scc.sdc]
+
+# Reset and test pins, for synthesis alone
+# Synthesis does not carry the case analysis through the reset synchronizers' scan multiplexers, so the raw reset
+# pins and scan_mode reach the synchronized resets and, through the registers these clear, nearly every enable.
+# With the reset pins under an exception and ring_rst_n on ring_clk, those enables count as untimed and keep their
+# multiplexers, and 224 register bits got gates where 6,252 do now. Here the pins are timed as plain core_clk
+# inputs. Layout and sign-off read the constraints as written.
+unset_path_exceptions -from [get_ports {core_rst_n ring_rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports {ring_rst_n scan_mode scan_en}]
 
 synthesize -stages $out/stages
 write_netlist $out/privas_scc.v

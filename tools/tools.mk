@@ -10,6 +10,36 @@ run_layout = env DESIGN_DIR=$(2) NETLIST=$(NETLIST) THREADS=$(THREADS) \
 # Four-state simulation: $(1) file list, $(2) top module, $(3) seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
-# Equivalence: $(1) reference to write from the RTL with $(2) engines, then the proof of the job file $(3)
-write_reference = gatesyn ref --top privas_scc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G NUM_ENGINES=$(2) -o $(1) $(RTL_FILES)
-prove_equivalence = cd $(dir $(3)) && eqcheck --config $(notdir $(3))
+# Equivalence
+# Reference $(1) from the RTL with $(2) engines and without the outputs $(3)
+write_reference = gatesyn ref --top privas_scc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G NUM_ENGINES=$(2) -I rtl \
+	$(foreach port,$(3),--remove-port $(port)) --findings $(1).findings -o $(1) $(RTL_FILES) > $(1).log 2>&1
+
+# Job file $(1) for the reference, the netlist and the synthesis stages in its inputs folder. The reference holds x
+# where the RTL reads past the end of an array, so an x there may take any value. Scan is held off, and with two
+# clocks the check of pulses on clocks and resets is off.
+write_equivalence_job = { \
+	echo "input_paths:"; \
+	echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	echo "verilog_design1_top: 'privas_scc'"; \
+	echo "verilog_design2_top: 'privas_scc'"; \
+	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
+	echo "mode: replace"; \
+	echo "golden_x: dont_care"; \
+	echo "coarse_cells: true"; \
+	echo "clock: ['core_clk', 'ring_clk']"; \
+	echo "control_rule: off"; \
+	echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	echo "clock_gates: as_enables"; \
+	echo "hints: ['inputs/stages']"; \
+	echo "report_json: 'report.json'"; \
+	echo "log_file: 'eqcheck.log'"; \
+	echo "budget_wall_s: 300"; \
+	echo "threads: $(THREADS)"; \
+	} > $(1)
+comma := ,
+space := $(subst ,, )
+
+# Proof of the job file $(1), in the real folder that holds it; only exit 0 passes
+prove_equivalence = (cd "$$(realpath $(dir $(1)))" && eqcheck --config $(notdir $(1))) > $(dir $(1))equiv.log 2>&1
