@@ -72,4 +72,75 @@ $(foreach stage,floorplan scan_swap power_grid global_place scan_stitch detail_p
 	$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(stage).odb)))
 $(eval $(call layout_stage,report_place,$(LAYOUT_DIR)/reports/placed_metrics.txt))
 
+# Clock trees, routing and fill
+.PHONY: cts route eco finish gds clocks
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
+finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+clocks: $(LAYOUT_DIR)/reports/clock_report.txt
+
+cts_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC_FILES)
+route_inputs := $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
+eco_inputs := $(LAYOUT_DIR)/route.odb $(SDC_FILES)
+finish_inputs := $(LAYOUT_DIR)/eco.odb $(SDC_FILES)
+$(foreach stage,cts route eco,$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(stage).odb)))
+$(eval $(call layout_stage,finish,$(LAYOUT_DIR)/final.odb))
+
+# GDS: the final DEF with the kit's cell and SRAM layouts, streamed by KLayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	$(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+	$(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+# The SRAMs' bit-cell kit holds these cells empty on purpose.
+GDS_ALLOW_EMPTY := ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
+	$(call timed,gds,klayout -zz -r scripts/merge_gds.py -rd def=$(LAYOUT_DIR)/final.def -rd gds=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT_DIR)/gds.log 2>&1,$(LAYOUT_DIR)/gds.log)
+
+# Skew, insertion delay and the SRAM branch's advance at both corners
+$(LAYOUT_DIR)/reports/clock_report.txt: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl $(SDC_FILES) flow/settings.tcl
+	$(call timed,clock report,env DESIGN_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) DEF_FILE=$(LAYOUT_DIR)/final.def \
+		REPORT_FILE=$@.new openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
+		> $(LAYOUT_DIR)/clock_report.log 2>&1 && mv $@.new $@,$(LAYOUT_DIR)/clock_report.log)
+
+# Equivalence of the placed netlist with the RTL
+# Both sides leave out the scan outputs, which the RTL ties low.
+EQUIV_DIR := $(DESIGN_DIR)/equiv
+.PHONY: equiv
+equiv: $(LAYOUT_DIR)/detail_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	python3 scripts/remove_outputs.py $(LAYOUT_DIR)/detail_place.v $(EQUIV_DIR)/inputs/netlist.v scan_out
+	$(call write_reference,$(EQUIV_DIR)/inputs/reference.v,$(NUM_ENGINES),scan_out)
+	$(call write_equivalence_job,$(EQUIV_DIR)/job.yaml)
+	$(call timed,equivalence,$(call prove_equivalence,$(EQUIV_DIR)/job.yaml),$(EQUIV_DIR)/equiv.log)
+
+# Early sign-off of the constraints on the placed design
+.PHONY: early
+early: $(LAYOUT_DIR)/detail_place.odb
+	signoff run signoff/privas_scc.toml --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early
+
 FORCE:
+
+# Floorplan and scan targets on the placed design
+.PHONY: check-floorplan
+check-floorplan: $(LAYOUT_DIR)/detail_place.odb
+	env DESIGN_DIR=$(LAYOUT_DIR) THREADS=1 CHECK_DEF=$(LAYOUT_DIR)/detail_place.def \
+		openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Function sign-off from the sources alone
+.PHONY: function
+function:
+	signoff run signoff/privas_scc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Landing test
+.PHONY: ci
+ci: function place equiv early check-floorplan

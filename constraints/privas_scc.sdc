@@ -29,6 +29,11 @@ if {$mode eq "func"} {
 } else {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
+
+    # The tester holds both resets inactive while it shifts. In this mode the synchronizers are transparent, so a
+    # live reset would reach the frame-memory port through the guard's gate as a port-to-port path of no use.
+    set_case_analysis 1 [get_ports core_rst_n]
+    set_case_analysis 1 [get_ports ring_rst_n]
 }
 
 # Drivers, loads and design rules

@@ -1,9 +1,71 @@
-# Placement reports: timing at both corners, cell count, utilization, density and the window band's routing demand
+# Placement checks and reports: legality, supplies, timing at both corners, cell count, utilization, density and
+# the window band's routing demand
 
 source [file join [file dirname [info script]] views.tcl]
 open_stage detail_place
+
+# Constraints that name nothing or leave an endpoint unconstrained stop the flow
 read_constraints
 source [file join [file dirname [info script]] clock_plan.tcl]
+
+# Macros inside the core, on the site and row grid, fixed and clear of each other
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set faults {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "$name reaches outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+        lappend faults "$name lies off the site grid at ([$box xMin], [$box yMin])"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "$name is [$macro getPlacementStatus], not fixed"
+    }
+}
+foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend faults "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+if {[llength $faults]} {
+    error "illegal macro placement: [join $faults {; }]"
+}
+
+# Standard cells on legal sites
+check_placement -verbose
+
+# Supplies: the grid whole, and every supply pin on a net
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "the grid leaves parts of $net unconnected"
+    }
+}
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_supplies]} {
+    error "[llength $open_supplies] supply pins are not connected: [join [lrange $open_supplies 0 9] {, }]"
+}
+
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
@@ -38,7 +100,6 @@ metric choice_loop_share_pct [format %.1f [expr {100 * $loop_arrival / 7.52}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.rpt
 
 # Cells as placed, without fill, tap and decap cells
-set block [ord::get_db_block]
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -67,15 +128,7 @@ foreach inst [$block getInsts] {
     }
 }
 metric cells $cells
-set open_supplies 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr open_supplies
-        }
-    }
-}
-metric open_supply_pins $open_supplies
+metric open_supply_pins [llength $open_supplies]
 foreach kind {register buffer inverter tie other} {
     metric cells_$kind $kinds($kind)
 }
@@ -164,7 +217,3 @@ metric window_band_tracks [expr {$tracks * [llength $horizontal_layers]}]
 metric window_band_worst_cut $worst
 
 close $metrics
-
-if {$open_supplies > 0} {
-    error "$open_supplies supply pins are not connected"
-}

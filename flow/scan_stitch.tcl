@@ -39,21 +39,6 @@ proc clock_source {inst} {
     error "the clock of [$inst getName] is too deep to trace"
 }
 
-# Removes the cells that drove a scan output before the chains, a tie cell and its buffers
-proc remove_dead_drivers {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-        set driver [lindex [$net getITerms] 0]
-        set inst [$driver getInst]
-        set inputs [lmap iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
-        }]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net [lindex $inputs 0]
-        if {$net eq ""} break
-    }
-}
-
 # Registers by clock domain
 set domains {}
 foreach inst [$block getInsts] {

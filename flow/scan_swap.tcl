@@ -50,4 +50,38 @@ foreach {inst twin} $registers {
 }
 puts "scan flops: [expr {[llength $registers] / 2}] registers swapped"
 
+# Test enables of the clock gates
+# Synthesis ties low the test enable of every gate that it adds. These join scan_en, which opens them while the
+# chains shift and leaves them to their enables whenever scan_en is 0, the state in which the netlist is compared
+# with the RTL. The gates that the RTL places keep scan_mode.
+set gate_masters [lmap cell [get_lib_cells -filter "is_clock_gate == 1" */*] { get_name $cell }]
+set scan_mode_net [port_net scan_mode]
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $gate_masters} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_mode_net} continue
+    set source $net
+    while {$source ne "NULL"} {
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "the test enable of [$inst getName] has no driver"
+        }
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^sg13g2_tie} [$master getName]]} break
+        if {![regexp {^sg13g2_buf_} [$master getName]]} {
+            error "the test enable of [$inst getName] is driven by [$master getName], not tied"
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$net ne "NULL"} {
+        remove_dead_drivers $net
+    }
+    incr joined
+}
+puts "clock gates: $joined test enables joined to scan_en"
+
 save_stage scan_swap

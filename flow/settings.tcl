@@ -29,11 +29,12 @@ foreach memory $memories {
 set sdc [file join [pwd] constraints privas_scc.sdc]
 
 # Floorplan
-# The core stays near 2,300 x 1,150 um until RTL freeze sets it from the netlist at 48% utilization.
-# Widths are whole sites (0.48 um) and heights whole rows (3.78 um).
+# Fixed at RTL freeze: the synthesized revision A netlist, every flop at scan size, covers 918,400 um2, which is
+# 48.1% of the core less the SRAMs' 875,615 um2 at 2,361.6 x 1,179.4 um. Widths are whole sites (0.48 um) and
+# heights whole rows (3.78 um).
 set site CoreSite
-set core_width [expr {4792 * 0.48}]
-set core_height [expr {304 * 3.78}]
+set core_width [expr {4920 * 0.48}]
+set core_height [expr {312 * 3.78}]
 set core_margin_x 4.8
 set core_margin_y 3.78
 set macro_halo 10.0
@@ -71,6 +72,10 @@ set macro_strap_width 4.0
 set macro_strap_spacing 2.0
 set macro_strap_pitch 100.0
 set macro_strap_offset 4.0
+
+# Window for the placed utilization, the placed cells over the core less the SRAMs, in percent. Scan flops, ties,
+# the scan-enable tree and repair buffers add about a quarter to the netlist's 48%.
+set utilization_window {44 65}
 
 # Global placement
 set place_density 0.62

@@ -68,3 +68,19 @@ proc output_net {inst pin} {
     }
     return $net
 }
+
+# Removes the cells left driving a net that nothing reads any more, such as a tie cell and its buffers
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        if {![$driver isOutputSignal]} break
+        set inst [$driver getInst]
+        set inputs [lmap iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+        }]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net [lindex $inputs 0]
+        if {$net eq ""} break
+    }
+}

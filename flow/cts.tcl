@@ -1,0 +1,166 @@
+# Clock trees, the early SRAM branch, and setup and hold repair at both corners
+
+source [file join [file dirname [info script]] views.tcl]
+open_stage detail_place
+read_constraints
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm core_clk] getNet]
+
+# Port buffers that placement left out
+# Placement buffers no port under case analysis, such as the scan ports, and sign-off wants a buffer at every
+# port that switches. Clock ports keep their root buffers.
+set port_buffer sg13g2_buf_2
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT" && [llength $pins] == 0} continue
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_buffer
+    lappend buffered [$bterm getName]
+}
+puts "ports buffered here: [llength $buffered] ([join $buffered {, }])"
+detailed_placement
+
+# SRAM clock pins off the core tree
+# They must hang straight on the clock port, since a pin behind a clock gate can't be moved to the early branch.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] ne $clock_port_net} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not on the core_clk port"
+        }
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+if {[llength $sram_clock_pins] == 0} {
+    error "no SRAM clock pin found on core_clk"
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Register trees
+# The kit's Liberty limits every fanout to 8, clock nets included.
+set cluster_size 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_buffer sg13g2_buf_16
+clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffers -root_buf $root_buffer
+
+# Early SRAM branch
+# A root buffer on the clock port drives the SRAM pins through a tree of their own, which is built without
+# touching the register trees.
+set db [ord::get_db]
+set root_loads [$clock_port_net getITerms]
+if {[llength $root_loads] != 1} {
+    error "the core_clk port drives [llength $root_loads] pins after the tree, not one root buffer"
+}
+set register_root [lindex $root_loads 0]
+lassign [[$register_root getInst] getLocation] root_x root_y
+set sram_root [odb::dbInst_create $block [$db findMaster $root_buffer] sram_clock_root]
+[$sram_root findITerm A] connect $clock_port_net
+set sram_clock [odb::dbNet_create $block sram_clock]
+[$sram_root findITerm X] connect $sram_clock
+foreach iterm $sram_clock_pins {
+    $iterm connect $sram_clock
+}
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cluster_size -buf_list $clock_buffers
+detailed_placement
+
+# Clock arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc sram_mean_arrival {corner} {
+    set total 0.0
+    foreach iterm $::sram_clock_pins {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + [clock_arrival $pin $corner]}]
+    }
+    expr {$total / [llength $::sram_clock_pins]}
+}
+
+# Advance of the SRAM branch on the registers
+# Each round puts one buffer at the root of the side that is early by more than the tolerance.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set advance_tolerance 0.1
+set advance_buffer sg13g2_buf_8
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set advance [expr {[mean_clock_arrival core_clk slow] - [sram_mean_arrival slow]}]
+    puts [format "SRAM clock advance at the slow corner: %.3f ns" $advance]
+    if {abs($advance - $sram_clock_advance) <= $advance_tolerance} break
+    if {$advance > $sram_clock_advance} {
+        set late_side [$sram_root findITerm A]
+    } else {
+        set late_side $register_root
+    }
+    set pin "[[$late_side getInst] getName]/[[$late_side getMTerm] getName]"
+    insert_buffer -buffer_cell $advance_buffer -load_pins [get_pins $pin] \
+        -buffer_name clock_delay_$round -net_name clock_delay_$round
+    detailed_placement
+}
+if {abs($advance - $sram_clock_advance) > $advance_tolerance} {
+    error [format "SRAM clock advance %.3f ns, not within %.2f ns of %.2f ns" $advance $advance_tolerance $sram_clock_advance]
+}
+
+# Port budgets against the built tree
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold at both corners
+set hold_margin 0.05
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+
+# Constraints of one mode, replacing those of the other
+# Case analysis stays until it is lifted, so every input's is lifted before the other mode's constraints are read.
+# The clocks' new periods are announced as warnings, which are the only ones let through.
+proc read_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    unset_case_analysis [all_inputs]
+    with_output_to_variable messages { read_sdc $::sdc }
+    foreach line [split $messages \n] {
+        if {[regexp {^\[(WARNING|ERROR)} $line] && ![regexp {STA-9735} $line]} {
+            error "constraints of the $mode mode: $line"
+        }
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# Hold in the shift mode
+# The paths from the scan inputs into the chains are timed only in this mode.
+read_mode shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+read_mode func
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts [format "%s corner: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, SRAM advance %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] \
+        [expr {[mean_clock_arrival core_clk $corner] - [sram_mean_arrival $corner]}]]
+}
+
+save_stage cts

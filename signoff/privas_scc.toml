@@ -1,0 +1,99 @@
+# Privas-SCC revision A, flat block
+include = "signoff/privas_scc.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/privas_scc/synth/privas_scc.v"
+def = "build/privas_scc/layout/final.def"
+gds = "build/privas_scc/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/privas_scc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/privas_scc.sdc"]
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by location after global placement; scan_out is tied low in the RTL"
+
+# Clock-domain crossings and asynchronous inputs
+# Shift mode: scan_mode makes the reset synchronizers transparent, so the reset pins reach every flop directly
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "in scan shift the resets bypass their synchronizers and are held inactive by the tester"
+
+# Reset pins: asserted asynchronously, they reach only the clear pins of the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.f1", "u_core_reset.f2", "u_core_reset.f3", "u_ring_reset.f1", "u_ring_reset.f2", "u_ring_reset.f3", "u_guard_reset.f1", "u_guard_reset.f2", "u_guard_reset.f3"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+# Reset pins as data: the core and guard synchronizers sample the pins on core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.f1", "u_guard_reset.f1"]
+reason = "a core reset alone is taken synchronously on core_clk, both resets together clear the flops at once"
+
+# Configuration publish toggle, ring_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.publish_toggle"]
+to = ["u_ring.u_publish_sync.sync_stage1"]
+gated_by = ["u_core_reset.f3"]
+reason = "toggle that announces a new configuration bank"
+
+# Configuration bank, ring_clk to core_clk, captured on an edge of the synchronized toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.publish_bank"]
+to = ["u_ring.core_config"]
+reason = "held at least two ring cycles (80 ns) after every toggle edge; the core captures it within four core cycles (30 ns)"
+
+# Core copy flag, core_clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_present"]
+to = ["u_ring.u_present_sync.sync_stage1"]
+gated_by = ["u_ring_reset.f3"]
+reason = "level: while it is low the ring side publishes the bank again, and STATUS bit 1 reads it"
+
+# Status toggle, core_clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_status_toggle"]
+to = ["u_ring.u_status_sync.sync_stage1"]
+gated_by = ["u_ring_reset.f3"]
+reason = "toggle that announces a new status bank, flipped every 32 core cycles"
+
+# Status bank (frame counter and previous-frame bit), core_clk to ring_clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_bank"]
+to = ["u_ring.status_copy"]
+reason = "held 32 core cycles (240 ns) after every toggle edge; the ring side captures it within four ring cycles (160 ns)"
+
+# Scan control in the functional mode
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_mode", "scan_en", "scan_in"]
+reason = "held at 0 by case analysis in the functional mode; timed against the shift clock in the shift mode"
