@@ -43,3 +43,7 @@ space := $(subst ,, )
 
 # Proof of the job file $(1), in the real folder that holds it; only exit 0 passes
 prove_equivalence = (cd "$$(realpath $(dir $(1)))" && eqcheck --config $(notdir $(1))) > $(dir $(1))equiv.log 2>&1
+
+# Gate-level run of a netlist in four states: $(1) file list, $(2) testbench top, $(3) log. Cell timing is off and
+# the SRAM models take their functional form.
+simulate_netlist = poppy sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL > $(3) 2>&1
