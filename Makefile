@@ -1,5 +1,9 @@
 # Privas-SCC build
 
+# Kit and flow platform, where the environment doesn't give them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 NUM_ENGINES ?= 3
 THREADS ?= 8
 PLANNED_ENGINES := 3
@@ -144,3 +148,46 @@ function:
 # Landing test
 .PHONY: ci
 ci: function place equiv early check-floorplan
+
+# Scan flush and four-state reset of a netlist, the final one unless NETLIST is given on the command line
+SIM_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(LAYOUT_DIR)/final.v)
+SIM_THREADS := 4
+SIM_SECONDS := 600
+CELL_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+
+# Testbench $(1) on the netlist in folder $(2), passed only on the line "$(3) PASS"; $(4) adds to its file list
+define netlist_check
+	@printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) tb/$(1).sv $(4) > $(2)/files.f
+	@start=$$(date +%s.%N); status=0; \
+	 timeout $(SIM_SECONDS) $(call simulate_netlist,$(2)/files.f,$(1),$(2)/$(1).log) || status=$$?; \
+	 cat $(2)/$(1).log; \
+	 echo "$$(date +%s.%N) $$start" | awk '{ printf "%.1f\n", $$1 - $$2 }' > $(2)/$(1).seconds; \
+	 if [ $$status -eq 124 ]; then echo "$(3) FAIL: no result within $(SIM_SECONDS) s"; exit 1; fi; \
+	 if [ $$status -ne 0 ] || ! grep -q '^$(3) PASS' $(2)/$(1).log; then \
+	   grep -q '$(3) FAIL' $(2)/$(1).log || echo "$(3) FAIL: the simulation ended with status $$status"; exit 1; \
+	 fi
+endef
+
+SCAN_FLUSH_DIR := $(DESIGN_DIR)/scan_flush
+RESET_X_DIR := $(DESIGN_DIR)/reset_x
+
+.PHONY: scan-flush reset-x
+scan-flush:
+	@test -r $(SIM_NETLIST) || { echo "SCAN FAIL: cannot read $(SIM_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	@python3 scripts/scan_chains.py $(SIM_NETLIST) $(SCAN_FLUSH_DIR)/chains.f || { echo "SCAN FAIL: no chain trace"; exit 1; }
+	$(call netlist_check,scan_flush_tb,$(SCAN_FLUSH_DIR),SCAN,-f $(SCAN_FLUSH_DIR)/chains.f)
+
+reset-x:
+	@test -r $(SIM_NETLIST) || { echo "RESET FAIL: cannot read $(SIM_NETLIST)"; exit 1; }
+	@mkdir -p $(RESET_X_DIR)
+	$(call netlist_check,reset_x_tb,$(RESET_X_DIR),RESET)
+
+# Sign-off of the whole level from the sources to GDS, with the project's own checks
+.PHONY: signoff
+signoff: gds clocks check-floorplan equiv
+	$(MAKE) scan-flush
+	$(MAKE) reset-x
+	signoff run signoff/privas_scc.toml -j $(THREADS) --out build/signoff/privas_scc
