@@ -1,8 +1,12 @@
 # Synthesis of privas_scc
-# Words: number of engines, output folder, thread count, then the RTL files in compile order.
+# Words: number of engines, output folder, thread count, build (gated or plain), then the RTL files in compile order.
+# The plain build adds no clock gates and has no scan outputs. It is the middle step of the equivalence proof.
 
-lassign $argv engines out threads
-set sources [lrange $argv 3 end]
+lassign $argv engines out threads build
+set sources [lrange $argv 4 end]
+if {$build ni {gated plain}} {
+    error "the build is gated or plain, not $build"
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memories {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
@@ -44,17 +48,22 @@ set_design_rules -same_polarity
 # Clock gates for load enables
 # Eight registers at most behind a gate, the fanout limit, so layout needs no tree behind it. The gate's test
 # enable is tied low here and joined to scan_en when the flow swaps in the scan flops.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+if {$build eq "gated"} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+}
 
 read_rtl -top privas_scc -include [file join [pwd] rtl] -parameter NUM_ENGINES=$engines {*}$sources
+if {$build eq "plain"} {
+    remove_ports scan_out
+}
 read_sdc -read_dir /opt/signoff [file join [pwd] constraints privas_scc.sdc]
 
 # Reset and test pins, for synthesis alone
 # Synthesis does not carry the case analysis through the reset synchronizers' scan multiplexers, so the raw reset
 # pins and scan_mode reach the synchronized resets and, through the registers these clear, nearly every enable.
 # With the reset pins under an exception and ring_rst_n on ring_clk, those enables count as untimed and keep their
-# multiplexers, and 224 register bits got gates where 6,252 do now. Here the pins are timed as plain core_clk
-# inputs. Layout and sign-off read the constraints as written.
+# multiplexers. Here the pins are timed as plain core_clk inputs. Layout and sign-off read the constraints as
+# written.
 unset_path_exceptions -from [get_ports {core_rst_n ring_rst_n}]
 set_input_delay -clock core_clk 0.0 [get_ports {ring_rst_n scan_mode scan_en}]
 

@@ -1,7 +1,10 @@
 # Tool command lines for the Makefile, which names no tool itself
 
 # Synthesis: $(1) engines, $(2) output folder
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(THREADS) $(RTL_FILES) > $(2)/synth.log 2>&1
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(THREADS) gated $(RTL_FILES) > $(2)/synth.log 2>&1
+
+# The same without clock gates and scan outputs, for the equivalence proof
+synthesize_plain = gatesyn tools/synth.tcl $(1) $(2) $(THREADS) plain $(RTL_FILES) > $(2)/synth.log 2>&1
 
 # One layout stage, flow/$(1).tcl, in the layout folder $(2)
 run_layout = env DESIGN_DIR=$(2) NETLIST=$(NETLIST) THREADS=$(THREADS) \
@@ -15,34 +18,44 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 write_reference = gatesyn ref --top privas_scc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G NUM_ENGINES=$(2) -I rtl \
 	$(foreach port,$(3),--remove-port $(port)) --findings $(1).findings -o $(1) $(RTL_FILES) > $(1).log 2>&1
 
-# Job file $(1) for the reference, the netlist and the synthesis stages in its inputs folder. The reference holds x
-# where the RTL reads past the end of an array, so an x there may take any value. Scan is held off, and with two
-# clocks the check of pulses on clocks and resets is off.
-write_equivalence_job = { \
-	echo "input_paths:"; \
-	echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+# Job files in the folder $(1), whose inputs folder holds the reference, the plain netlist with its synthesis
+# stages, and the netlist to prove
+# rtl.yaml proves the plain netlist equal to the RTL. The reference holds x where the RTL reads past the end of an
+# array, so an x there may take any value. layout.yaml then proves the netlist equal to the plain one, register by
+# register, with the clock gates taken as enables. A direct proof of the gated netlist gave no answer within
+# 5 min once the RTL held clock gates of its own. Both hold scan off, and with two clocks the check of pulses on
+# clocks and resets is off.
+equivalence_common = \
+	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
 	echo "verilog_design1_top: 'privas_scc'"; \
 	echo "verilog_design2_top: 'privas_scc'"; \
-	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
-	echo "mode: replace"; \
-	echo "golden_x: dont_care"; \
-	echo "coarse_cells: true"; \
 	echo "clock: ['core_clk', 'ring_clk']"; \
 	echo "control_rule: off"; \
 	echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	echo "clock_gates: as_enables"; \
-	echo "hints: ['inputs/stages']"; \
-	echo "report_json: 'report.json'"; \
-	echo "log_file: 'eqcheck.log'"; \
 	echo "budget_wall_s: 300"; \
-	echo "threads: $(THREADS)"; \
-	} > $(1)
+	echo "threads: $(THREADS)"
+write_equivalence_jobs = { \
+	echo "input_paths:"; \
+	echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	echo "  - ['inputs/plain/privas_scc.v', 'inputs/reference.v.boxes']"; \
+	echo "mode: replace"; \
+	echo "golden_x: dont_care"; \
+	echo "coarse_cells: true"; \
+	echo "hints: ['inputs/plain/stages']"; \
+	echo "report_json: 'rtl.json'"; \
+	$(equivalence_common); \
+	} > $(1)/rtl.yaml && { \
+	echo "input_paths: ['inputs/plain/privas_scc.v', 'inputs/netlist.v']"; \
+	echo "registers: paired"; \
+	echo "report_json: 'layout.json'"; \
+	$(equivalence_common); \
+	} > $(1)/layout.yaml
 comma := ,
 space := $(subst ,, )
 
 # Proof of the job file $(1), in the real folder that holds it; only exit 0 passes
-prove_equivalence = (cd "$$(realpath $(dir $(1)))" && eqcheck --config $(notdir $(1))) > $(dir $(1))equiv.log 2>&1
+prove_equivalence = (cd "$$(realpath $(dir $(1)))" && eqcheck --config $(notdir $(1))) > $(basename $(1)).log 2>&1
 
 # Gate-level run of a netlist in four states: $(1) file list, $(2) testbench top, $(3) log. Cell timing is off and
 # the SRAM models take their functional form.
