@@ -115,17 +115,19 @@ $(LAYOUT_DIR)/reports/clock_report.txt: $(LAYOUT_DIR)/final.odb scripts/clock_re
 		> $(LAYOUT_DIR)/clock_report.log 2>&1 && mv $@.new $@,$(LAYOUT_DIR)/clock_report.log)
 
 # Equivalence of the placed netlist with the RTL
-# Both sides leave out the scan outputs, which the RTL ties low.
+# A plain synthesis without clock gates is proved equal to the RTL, and the placed netlist equal to it. Both sides
+# leave out the scan outputs, which the RTL ties low.
 EQUIV_DIR := $(DESIGN_DIR)/equiv
 .PHONY: equiv
 equiv: $(LAYOUT_DIR)/detail_place.odb
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
-	python3 scripts/remove_outputs.py $(LAYOUT_DIR)/detail_place.v $(EQUIV_DIR)/inputs/netlist.v scan_out
+	mkdir -p $(EQUIV_DIR)/inputs/plain
+	$(call timed,plain synthesis,$(call synthesize_plain,$(NUM_ENGINES),$(EQUIV_DIR)/inputs/plain),$(EQUIV_DIR)/inputs/plain/synth.log)
 	$(call write_reference,$(EQUIV_DIR)/inputs/reference.v,$(NUM_ENGINES),scan_out)
-	$(call write_equivalence_job,$(EQUIV_DIR)/job.yaml)
-	$(call timed,equivalence,$(call prove_equivalence,$(EQUIV_DIR)/job.yaml),$(EQUIV_DIR)/equiv.log)
+	python3 scripts/remove_outputs.py $(LAYOUT_DIR)/detail_place.v $(EQUIV_DIR)/inputs/netlist.v scan_out
+	$(call write_equivalence_jobs,$(EQUIV_DIR))
+	$(call timed,equivalence of the plain netlist and the RTL,$(call prove_equivalence,$(EQUIV_DIR)/rtl.yaml),$(EQUIV_DIR)/rtl.log)
+	$(call timed,equivalence of the placed and the plain netlist,$(call prove_equivalence,$(EQUIV_DIR)/layout.yaml),$(EQUIV_DIR)/layout.log)
 
 # Early sign-off of the constraints on the placed design
 .PHONY: early

@@ -16,10 +16,8 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Setup at both corners, and the hold misses that remain under ideal clocks
-# Setup repair sizes and buffers only. Rebuilt cones of logic and swapped pins kept the equivalence check of this
-# netlist from an answer within 16 minutes, where the logic as synthesized is proved in seconds.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin 0 -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
