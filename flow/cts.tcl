@@ -26,6 +26,12 @@ foreach bterm [$block getBTerms] {
     lappend buffered [$bterm getName]
 }
 puts "ports buffered here: [llength $buffered] ([join $buffered {, }])"
+
+# Setup repair takes out a buffer that costs time, which left scan_in[7] bare, so these stay as placed
+set port_buffers [get_cells -quiet port_buffer*]
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
 detailed_placement
 
 # SRAM clock pins off the core tree

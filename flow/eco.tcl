@@ -49,11 +49,12 @@ lassign [worst_slacks] setup hold shift_hold
 
 # Repair only where a check comes near failing
 # Sign-off extracts the slow corner with maximum RC and the fast one with minimum RC. On the first routed
-# layouts it read setup up to 0.23 ns and hold up to 0.04 ns worse than this extraction, so both are held to
-# margins of that size here. Cells that the repair adds or resizes are placed next to their old places, and
+# layouts it read setup up to 0.23 ns and hold up to 0.04 ns worse than this extraction, and on the frozen
+# layout the finish stage read hold 0.03 ns below what this stage saw, so setup is held to 0.25 ns and hold to
+# 0.1 ns here. Cells that the repair adds or resizes are placed next to their old places, and
 # only their nets are routed again.
 set setup_target 0.25
-set hold_margin 0.05
+set hold_margin 0.1
 if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin} {
     global_route -start_incremental
     if {$shift_hold < $hold_margin} {
