@@ -193,3 +193,9 @@ signoff: gds clocks check-floorplan equiv
 	$(MAKE) scan-flush
 	$(MAKE) reset-x
 	signoff run signoff/privas_scc.toml -j $(THREADS) --out build/signoff/privas_scc
+
+# Picture of the routed layout for the README (generated, committed)
+.PHONY: picture
+picture: $(LAYOUT_DIR)/final.odb scripts/layout_image.tcl
+	env DESIGN_DIR=$(LAYOUT_DIR) THREADS=1 DEF_FILE=$(LAYOUT_DIR)/final.def PNG_FILE=$(CURDIR)/doc/images/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1

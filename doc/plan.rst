@@ -15,6 +15,13 @@ here. Revision B adds palette mode on the same floorplan and is described at the
 Cell counts in this document, and the areas derived from them, are estimates from the kit's views.
 What synthesis, placement and the later stages measure is recorded in runs/.
 
+RTL freeze
+==========
+
+The revision A RTL is frozen as of commit ``908f545``, with NUM_ENGINES = 3 and the outline below. From
+here on a change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit
+names it. Revision B comes as a patch in ``eco/`` on a copy of the frozen RTL.
+
 Data flow
 =========
 
@@ -379,8 +386,10 @@ through the streets one cycle later.
 Outline and bands
 -----------------
 
-The first outline is 2,300.16 x 1,149.12 um of core (4,792 sites by 304 rows, 2:1, long side west to
-east, 2.643 mm2). It is fixed at RTL freeze from the measured revision A netlist at 48% utilization.
+The outline was fixed at RTL freeze from the synthesized revision A netlist. Its standard cells, every flop
+counted at scan size, cover 918,400 um2, which is 48.1% of a core of 2,361.60 x 1,179.36 um (4,920 sites by
+312 rows, 2:1, long side west to east, 2.785 mm2) less the SRAMs' 875,615 um2. The die adds a margin of one
+row and ten sites on each side, 2,371.20 x 1,186.92 um. The first placements used 2,300.16 x 1,149.12 um.
 Halos are 10 um on every macro edge and 20 um on the pin edge, and the macros keep at least 10 um
 from the core edge. A 1P macro has about 260 signal pins on Metal2 along its 596 um pin edge, and the
 wider halo there leaves room for their routes to fan out to the capture flops. The 40 um halos that
@@ -404,40 +413,40 @@ entropy band is 15 um taller under banks 6 and 7.
      - 118.78
    * - entropy band (between the pin-edge halos)
      - 150.12
-     - 327.76
-     - 177.64
+     - 358.00
+     - 207.88
    * - color cache
-     - 347.76
-     - 484.73
+     - 378.00
+     - 514.97
      - 136.97
    * - banks 6, 7
-     - 362.88
-     - 481.66
+     - 393.12
+     - 511.90
      - 118.78
    * - banks 3, 4, 5
-     - 506.52
-     - 625.30
+     - 536.76
+     - 655.54
      - 118.78
    * - window band (between the pin-edge halos)
-     - 645.30
-     - 996.82
+     - 675.54
+     - 1,027.06
      - 351.52
    * - banks 0, 1, 2
-     - 1,016.82
-     - 1,135.60
+     - 1,047.06
+     - 1,165.84
      - 118.78
 
 The back edges of the two middle rows are 21.8 um apart, which holds both 10 um halos. The entropy
-band is 47 rows tall and the window band 93.
+band is 55 rows tall and the window band 93. The positions are those of the routed layout.
 
 Streets
 -------
 
-Three macros of 596.48 um leave 511 um of the width. We keep an edge column of about 105 um on each
-side for the pins and the logic that serves them, which leaves two streets of 150.4 um from macro to
-macro. Their centres lie at 776 um and 1,523 um, about one third and two thirds of the width, where
-the pass-through stages sit. The cache (702.83 um) is centred on the west column, which narrows the
-street between it and bank 6 to 97.3 um.
+Three macros of 596.48 um leave 572 um of the width. We keep an edge column of about 105 um on each
+side for the pins and the logic that serves them, which leaves two streets of 181.1 um from macro to
+macro. Their centres lie at 792 um and 1,569 um, 33.5% and 66.5% of the width, where the pass-through
+stages sit. The cache (702.83 um) is centred on the west column, which narrows the street between it
+and bank 6 to 128.1 um.
 
 The north-south traffic through the middle rows is about 530 wires: the current-tile row write to
 banks 0 to 5 (288 data bits), refill data to banks 6 and 7 (96), their read data to the rotator
