@@ -64,6 +64,9 @@ if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin} {
     }
     repair_timing -setup -setup_margin $setup_target -max_utilization $max_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+    # Delay cells that hold repair puts right at an SRAM pin can break the pin's slew limit
+    repair_design
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
