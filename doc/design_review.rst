@@ -92,28 +92,30 @@ coded as 68 tile rows (1088 lines).
        270 um band.
      - medium
      - The window band uses Metal3 and Metal5 and is at least 350 um tall.
-     - the placement reports stage (nets and tracks per west-east cut, global route), recorded in
-       runs/
+     - the placement reports and routing stages, runs/001 and runs/004 (worst cut 1,059 of 1,864
+       tracks placed, Metal3 and Metal5 about 48% used at global route, no overflow)
    * - DR-11
      - The SRAMs latch their inputs late, so about 600 write and address pins miss hold by about
        0.75 ns with balanced clocks.
      - medium
      - SRAM clock pins on an early branch about 0.8 ns ahead of the registers.
-     - the clock plan from placement on and the clock tree stage, hold at both corners, recorded in
-       runs/
+     - the clock tree stage and scripts/clock_report.tcl, runs/004 (SRAM branch 0.820 ns ahead of
+       the registers at the slow corner; 236 of 1,299 hold buffers lie on paths into SRAM pins, where the
+       flow keeps a 0.1 ns margin), hold at both corners in runs/006
    * - DR-12
      - The cell estimate left out the buffer trees that the fanout limit of 8 forces, so four engines
        would land near 34,000 cells.
      - medium
      - The estimate includes the trees, the count as placed is defined before the clock tree, and
        ``NUM_ENGINES`` is set from the first synthesis and placement.
-     - first synthesis and placement for 3, 4 and 5 engines, recorded in runs/, which set
-       ``NUM_ENGINES`` to 3
+     - first synthesis and placement for 3, 4 and 5 engines, runs/001 and runs/002, which set
+       ``NUM_ENGINES`` to 3 (41,496 cells as placed)
    * - DR-13
      - With 40 um macro halos the 48% outline gives 64 to 70% density over the placeable area.
      - medium
      - Halos of 10 um, 20 um on the pin edge, and placeable density reported beside utilization.
-     - scripts/check_floorplan.tcl on the placed design (utilization and placeable density)
+     - scripts/check_floorplan.tcl on the placed design, runs/003 (51.0% placed utilization, 58.8%
+       placeable density)
    * - SR-1
      - After a core reset the encoder guesses which buffer holds the previous frame. If capture went
        on alternating, it matches against a buffer partly overwritten by the next frame, and the

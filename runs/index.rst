@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each layout run that decided something. Timing is at the slow corner (1.08 V, 125 C) for setup and the
+fast corner for hold, with 5% OCV and the specification's uncertainty. Area is the placed standard-cell area without
+fill. Records of each run are in the files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - ``36da15d``
+     - placement, 3 to 5 engines
+     - 54,535 (3)
+     - +0.879
+     - 0
+     - +0.140
+     - 0 (284 tracks over the derated capacity)
+     - not routed
+     - 1,096,000
+   * - 002
+     - ``7cfd6a0``
+     - placement, clock gates, 3 engines
+     - 41,845
+     - +0.965
+     - 0
+     - +0.087
+     - not routed
+     - not routed
+     - 986,000
+   * - 003
+     - ``ceeef14``
+     - placement, frozen outline
+     - 41,496
+     - +0.823
+     - 0
+     - +0.087
+     - not routed
+     - not routed
+     - 973,495
+   * - 004
+     - ``908f545``
+     - GDS, flow extraction
+     - 45,646
+     - +0.598
+     - 0
+     - +0.093
+     - 0
+     - 0 (router)
+     - not measured
+   * - 005
+     - ``00bc182``, ``e128608``
+     - whole sign-off, stopped
+     - 45,646, 48,202
+     - met
+     - 0
+     - met
+     - 0
+     - not reached
+     - not measured
+   * - 006
+     - ``334e8bb``
+     - whole sign-off, GDS
+     - 48,205 (41,496 before the tree)
+     - +0.473
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 1,047,809
