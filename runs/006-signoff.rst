@@ -2,8 +2,9 @@ Run 006: whole sign-off of the frozen revision A
 ================================================
 
 ``make gds clocks`` at commit ``334e8bb`` (port buffers kept, ECO hold margin 0.1 ns with design rules repaired
-after it), then ``signoff run signoff/privas_scc.toml -j 12``, 19 minutes, followed by the same run with
-``--record`` to write ``runs/signoff.csv``. The project's own checks ran on the same layout.
+after it), then ``signoff run signoff/privas_scc.toml -j 12`` (19 minutes), which failed only its ``record`` check since
+``runs/signoff.csv`` did not exist yet. The same run with ``--record`` wrote that file and ended SIGNOFF OPEN, with
+the mutants as the one open item. The project's own checks ran on the same layout.
 
 .. code-block:: text
 
