@@ -48,5 +48,13 @@ Own checks on this layout: ``make scan-flush`` (SCAN PASS, chains of 1,508, 1,50
 and 404 flops), ``make reset-x`` (RESET PASS, 10 control outputs known), ``make check-floorplan`` (FLOORPLAN PASS)
 and ``make clocks`` (PASS, SRAM branch 0.821 ns ahead at the slow corner, register spread 204 ps).
 
+``make signoff THREADS=12`` on a clean checkout of commit ``0880ff1``, with an empty build folder and an empty home,
+rebuilt the level from the RTL in 28.5 minutes. It gave the same placed DEF and the same final figures, and ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN privas_scc (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
 What stays open: the mutants (``signoff/pending``). Not run: the kit's extra DRC rules and its density deck.
 The supply is fed at the block's TopMetal1 pins, so the IR figure leaves out the chip top's share.
