@@ -20,9 +20,9 @@ foreach memory $memories {
 }
 
 # The slow corner gives the units, so the SRAM views come after the cells
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach memory $memories {
-    read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+# The files come from signoff/libraries.toml through make.
+foreach lib $::env(LIBERTY_slow) {
+    read_liberty $lib
 }
 
 # Cells left to the flow

@@ -12,7 +12,7 @@ run_layout = env DESIGN_DIR=$(2) NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HO
 
 # One hand-off view: flow/$(1).tcl reads the finished layout in the folder $(2) and writes into the folder $(3),
 # with the log $(4) and the further settings $(5)
-write_view = env $(5) DESIGN_DIR=$(2) VIEWS_DIR=$(3) THREADS=$(THREADS) \
+write_view = env $(5) DESIGN_DIR=$(2) VIEWS_DIR=$(3) THREADS=$(THREADS) VIEW_HOOKS=tools/view_hooks.tcl \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(4) flow/$(1).tcl > /dev/null
 
 # Layout stage $(1) in the layout folder $(2) by the script $(3), on the netlist $(4)
