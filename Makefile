@@ -20,9 +20,13 @@ NETLIST := $(SYNTH_DIR)/privas_scc.v
 RTL_FILES := rtl/scc_pkg.sv $(filter-out rtl/scc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/privas_scc.sdc /opt/signoff/sdc.tcl
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Liberty of each corner, cells first, as the sign-off configuration names them
+LIBRARY_SETTING := signoff/libraries.toml
+$(foreach role,slow typ fast,$(eval export LIBERTY_$(role) := $(shell python3 scripts/libraries.py $(role))))
+$(foreach role,slow typ fast,$(if $(LIBERTY_$(role)),,$(error no $(role) Liberty from $(LIBRARY_SETTING))))
+SLOW_LIBS := $(LIBERTY_slow)
+LIBERTY_FILES := $(LIBRARY_SETTING) $(LIBERTY_slow) $(LIBERTY_typ) $(LIBERTY_fast)
 
 include tools/tools.mk
 include eco/revb.mk
@@ -50,13 +54,13 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),engines $(NUM_ENGINES) threads $(THREADS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(LIBERTY_FILES),engines $(NUM_ENGINES) threads $(THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(call timed,synthesis with $(NUM_ENGINES) engines,$(call synthesize,$(NUM_ENGINES),$(SYNTH_DIR)),$(SYNTH_DIR)/synth.log)
 
 # Layout stages, each reading the database of the one before
-LAYOUT_COMMON := flow/settings.tcl flow/views.tcl tools/tools.mk tools/layout_hooks.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/views.tcl tools/tools.mk tools/layout_hooks.tcl $(LIBERTY_FILES)
 floorplan_inputs := $(NETLIST) $(SDC_FILES)
 scan_swap_inputs := $(LAYOUT_DIR)/floorplan.odb
 power_grid_inputs := $(LAYOUT_DIR)/scan_swap.odb

@@ -8,7 +8,7 @@ VIEWS_DIR := build/$(RUN)/views
 VIEWS_LAYOUT ?= $(CURDIR)/build/$(RUN)/layout
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEW_CORNERS := slow typ fast
-VIEW_SCRIPTS := flow/settings.tcl tools/tools.mk
+VIEW_SCRIPTS := flow/settings.tcl tools/tools.mk tools/view_hooks.tcl $(LIBERTY_FILES)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/privas_scc,.gds .v .pg.v .lef .sdc .shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),.$(corner).spef _$(corner).lib))
@@ -58,17 +58,13 @@ $(VIEWS_DIR)/privas_scc_%.lib: $(VIEWS_DIR)/privas_scc.%.spef $(VIEWS_DIR)/priva
 MODEL_TOLERANCE := 0.010
 MODEL_UNCOMPARED := core_rst_n ring_rst_n
 MODEL_CHECK_DIR := $(VIEWS_DIR)/model_check
-CORNER_LIBERTY_slow := $(SLOW_LIBS)
-CORNER_LIBERTY_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
-	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 MODEL_DIR ?= $(VIEWS_DIR)
 
 check-model: $(foreach corner,slow fast,$(VIEWS_DIR)/privas_scc.$(corner).spef $(MODEL_DIR)/privas_scc_$(corner).lib) \
 		$(VIEWS_DIR)/privas_scc.v $(VIEWS_DIR)/privas_scc.sdc scripts/check_model.tcl
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@status=0; for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(CORNER_LIBERTY_slow)"; else libs="$(CORNER_LIBERTY_fast)"; fi; \
+	  if [ $$corner = slow ]; then libs="$(LIBERTY_slow)"; else libs="$(LIBERTY_fast)"; fi; \
 	  echo "timing model at the $$corner corner"; \
 	  rm -f $(MODEL_CHECK_DIR)/flat_$$corner.txt $(MODEL_CHECK_DIR)/model_$$corner.txt; \
 	  env ROLE=flat LIBERTY_FILES="$$libs" NETLIST=$(VIEWS_DIR)/privas_scc.v DESIGN=privas_scc \

@@ -20,11 +20,12 @@ foreach memory $memories {
         lappend memory_lefs $kit/sg13g2_sram/lef/$memory.lef
     }
 }
-set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach memory $memories {
-    lappend corner_libs(slow) $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
-    lappend corner_libs(fast) $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
+# Liberty of each corner, from signoff/libraries.toml through make
+foreach role {slow typ fast} {
+    if {![info exists ::env(LIBERTY_$role)] || [llength $::env(LIBERTY_$role)] == 0} {
+        error "no $role Liberty given in LIBERTY_$role"
+    }
+    set corner_libs($role) $::env(LIBERTY_$role)
 }
 set sdc [file join [pwd] constraints privas_scc.sdc]
 

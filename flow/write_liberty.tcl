@@ -8,10 +8,6 @@ set views $::env(VIEWS_DIR)
 # Libraries of the one corner
 # A session with several corners gave the fast model the slow corner's clock-to-output, so each corner is
 # written in a session of its own.
-set corner_libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach memory $memories {
-    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib
-}
 foreach lib $corner_libs($corner) {
     read_liberty $lib
 }
@@ -21,5 +17,13 @@ read_db $build/final.odb
 read_sdc $views/$design.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/$design.$corner.spef
+
+# Sign-off's timing rules
+# Sign-off times the inputs of a gate one at a time. The router's timer by default takes inputs that carry one
+# signal as switching together, which shortens min delays, so the model would be tighter than sign-off's flat
+# timing (34.7 ps of hold at fm_rsp_valid in revision B). The view hook sets sign-off's rule.
+if {[info exists ::env(VIEW_HOOKS)]} {
+    source $::env(VIEW_HOOKS)
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

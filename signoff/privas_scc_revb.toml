@@ -1,5 +1,5 @@
 # Privas-SCC revision B (palette mode), flat block placed and routed on revision A's floorplan
-include = "signoff/privas_scc.limits.toml"
+include = ["signoff/privas_scc.limits.toml", "signoff/libraries.toml"]
 design = "design_revb.json"
 patience = 2
 
@@ -38,13 +38,6 @@ sdc = ["constraints/privas_scc.sdc"]
 # The kit's extra DRC rules run on one core and take hours at this size; a release leaves them out as well
 [decks]
 extra_rules = false
-
-# Kit memories
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Every request is one whole tile of 48 beats, so the length port is constant; the frame-memory controller's
 # port keeps its width
