@@ -194,6 +194,7 @@ reset-x:
 
 # Revision B held to revision A's layout
 include scripts/compare.mk
+include scripts/library.mk
 
 # Sign-off of both revisions from the sources to GDS, with the project's own checks, the comparison of the two
 # layouts and the hand-off views of each
