@@ -7,6 +7,16 @@ source [file join [file dirname [info script]] clock_plan.tcl]
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Streets of the middle rows
+# Global placement kept them at street_density. Legalization takes a partial blockage for a full one and moved
+# every cell out of them (1,187 in revision A), which filled the bins at the street mouths, so the blockages are
+# removed before the first legalization and the cells stay where global placement put them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Port buffers, then slew, load and fanout
 # Repairs leave nets under case analysis alone, so the hold on scan_en is lifted while its fanout tree is built.
 buffer_ports -inputs -outputs

@@ -270,3 +270,65 @@ foreach unit [lsort [array names units]] {
     say [format "%-14s %8d" $unit $units($unit)]
 }
 close $report
+
+# Full bins
+# Placed cells in 20 um bins from the die's corner, as in the density picture. The cells of bins at 90% or more
+# are listed by unit and kind.
+set report [open $::env(REPORT_FILE) a]
+set bin_size [expr {[info exists ::env(BIN_UM)] ? $::env(BIN_UM) : 20}]
+set full_share 0.9
+set step [ord::microns_to_dbu $bin_size]
+set die [$block getDieArea]
+array set bin_area {}
+array set bin_cells {}
+foreach inst [$block getInsts] {
+    set kind [kind_of $inst]
+    if {$kind in {sram filler}} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $step}]} {$x * $step < [$box xMax]} {incr x} {
+        for {set y [expr {[$box yMin] / $step}]} {$y * $step < [$box yMax]} {incr y} {
+            set overlap_x [expr {min([$box xMax], ($x + 1) * $step) - max([$box xMin], $x * $step)}]
+            set overlap_y [expr {min([$box yMax], ($y + 1) * $step) - max([$box yMin], $y * $step)}]
+            set key $x,$y
+            if {![info exists bin_area($key)]} {
+                set bin_area($key) 0.0
+            }
+            set bin_area($key) [expr {$bin_area($key) + double($overlap_x) * $overlap_y}]
+            lappend bin_cells($key) $inst
+        }
+    }
+}
+array set full_units {}
+set full_bins {}
+foreach key [array names bin_area] {
+    if {$bin_area($key) / (double($step) * $step) < $full_share} continue
+    lappend full_bins $key
+    foreach inst $bin_cells($key) {
+        set group "[unit_of_inst $inst] [kind_of $inst]"
+        if {![info exists full_units($group)]} {
+            set full_units($group) 0
+        }
+        incr full_units($group)
+    }
+}
+say ""
+say "bins of $bin_size um at [expr {round($full_share * 100)}]% or more: [llength $full_bins]"
+set listed [lsort -integer -decreasing -index 1 [lmap group [array names full_units] { list $group $full_units($group) }]]
+set total 0
+foreach entry $listed {
+    incr total [lindex $entry 1]
+}
+say [format "%-34s %8s %8s" "unit and kind" cells share]
+foreach entry [lrange $listed 0 19] {
+    lassign $entry group count
+    say [format "%-34s %8d %7.1f%%" $group $count [expr {100.0 * $count / max($total, 1)}]]
+}
+if {[info exists ::env(BIN_LIST)]} {
+    set channel [open $::env(BIN_LIST) w]
+    foreach key [lsort $full_bins] {
+        lassign [split $key ,] x y
+        puts $channel [format "%.1f %.1f %.3f" [expr {$x * $bin_size}] [expr {$y * $bin_size}] [expr {$bin_area($key) / (double($step) * $step)}]]
+    }
+    close $channel
+}
+close $report

@@ -23,6 +23,8 @@ foreach lib $corner_libs($role) {
 }
 read_def $::env(DEF_FILE)
 read_spef $signoff_dir/parasitics/$corner.spef
+# Sign-off writes its effective constraints in fF
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $signoff_dir/timing/$mode/$corner/effective.sdc
 set_propagated_clock [all_clocks]
 
