@@ -9,11 +9,13 @@ estimate_parasitics -placement
 
 # Streets of the middle rows
 # Global placement kept them at street_density. Legalization takes a partial blockage for a full one and moved
-# every cell out of them (1,187 in revision A), which filled the bins at the street mouths. Marked soft, the
-# blockages stay in the database and the legalizer leaves the cells where global placement put them.
+# every cell out of them (1,187 in revision A), which filled the bins at the street mouths. From here on they are
+# soft blockages, which bar only global placement, so the legalizer leaves the cells where global placement put
+# them. DEF allows no density on a soft blockage.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
         $blockage setSoft
+        $blockage setMaxDensity 0
     }
 }
 
