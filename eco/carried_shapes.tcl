@@ -83,8 +83,16 @@ dict for {name via} $vias {
     }
 }
 
-# An empty part of the listing would compare equal to another empty one
-foreach kind {die core row tracks pin macro region blockage supply via} {
+# An empty part of the listing would compare equal to another empty one. The street blockages are removed at
+# detailed placement, so a final layout may have none.
+set required {die core row tracks pin macro region blockage supply via}
+if {[info exists ::env(SHAPES_OPTIONAL)]} {
+    set required [lmap kind $required {
+        if {$kind in $::env(SHAPES_OPTIONAL)} continue
+        set kind
+    }]
+}
+foreach kind $required {
     if {[llength [lsearch -all -glob $lines "$kind *"]] == 0} {
         error "[file tail $::env(SHAPES_DEF)] has no $kind shapes"
     }

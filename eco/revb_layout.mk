@@ -79,15 +79,15 @@ CARRIED_DIR := $(REVB_LAYOUT_DIR)/carried
 
 # Listing of the DEF $(1) into $(2)
 define carried_shapes
-	@env DESIGN_DIR=$(dir $(1)) THREADS=1 SHAPES_DEF=$(1) SHAPES_FILE=$(2) openroad -exit -no_init -no_splash -threads 1 eco/carried_shapes.tcl \
+	@env DESIGN_DIR=$(dir $(1)) THREADS=1 SHAPES_DEF=$(1) SHAPES_FILE=$(2) SHAPES_OPTIONAL="$(3)" openroad -exit -no_init -no_splash -threads 1 eco/carried_shapes.tcl \
 		> $(2).log 2>&1 || { tail -n 20 $(2).log; echo "CARRIED FAIL: no listing of $(1)"; exit 1; }
 endef
 
-# Revision A's DEF $(2) against revision B's $(3), as stage $(1)
+# Revision A's DEF $(2) against revision B's $(3), as stage $(1), where the kinds of shape $(4) may be absent
 define compare_carried
 	@mkdir -p $(CARRIED_DIR)
-	$(call carried_shapes,$(2),$(CARRIED_DIR)/$(1)_revision_a.txt)
-	$(call carried_shapes,$(3),$(CARRIED_DIR)/$(1)_revision_b.txt)
+	$(call carried_shapes,$(2),$(CARRIED_DIR)/$(1)_revision_a.txt,$(4))
+	$(call carried_shapes,$(3),$(CARRIED_DIR)/$(1)_revision_b.txt,$(4))
 	@if cmp -s $(CARRIED_DIR)/$(1)_revision_a.txt $(CARRIED_DIR)/$(1)_revision_b.txt; then \
 	   echo "CARRIED PASS: $(1), $$(wc -l < $(CARRIED_DIR)/$(1)_revision_b.txt) shapes equal"; \
 	 else \
@@ -102,7 +102,7 @@ revb-carried-grid: $(START_LAYOUT_DIR)/power_grid.def $(REVB_LAYOUT_DIR)/power_g
 	$(call compare_carried,power_grid,$(START_LAYOUT_DIR)/power_grid.def,$(REVB_LAYOUT_DIR)/power_grid.def)
 
 revb-carried-final: $(START_LAYOUT_DIR)/final.odb $(REVB_LAYOUT_DIR)/final.odb eco/carried_shapes.tcl
-	$(call compare_carried,final,$(START_LAYOUT_DIR)/final.def,$(REVB_LAYOUT_DIR)/final.def)
+	$(call compare_carried,final,$(START_LAYOUT_DIR)/final.def,$(REVB_LAYOUT_DIR)/final.def,blockage)
 
 # Floorplan and scan check, clock report and netlist checks, as for revision A
 .PHONY: revb-check-floorplan revb-clocks revb-scan-flush revb-reset-x

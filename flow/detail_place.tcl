@@ -9,13 +9,12 @@ estimate_parasitics -placement
 
 # Streets of the middle rows
 # Global placement kept them at street_density. Legalization takes a partial blockage for a full one and moved
-# every cell out of them (1,187 in revision A), which filled the bins at the street mouths. From here on they are
-# soft blockages, which bar only global placement, so the legalizer leaves the cells where global placement put
-# them. DEF allows no density on a soft blockage.
+# every cell out of them (1,187 in revision A), which filled the bins at the street mouths. A soft blockage is no
+# better, since repair moves cells out of it too, so the blockages are removed here and the cells stay where
+# global placement put them.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
-        $blockage setSoft
-        $blockage setMaxDensity 0
+        odb::dbBlockage_destroy $blockage
     }
 }
 

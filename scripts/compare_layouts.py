@@ -602,7 +602,9 @@ def main():
         ("pins", a.pins, b.pins, compare_pins, pin_text, False),
         ("macros", a.macros, b.macros, compare_keyed, macro_text, False),
         ("pass-through regions", a.regions, b.regions, compare_keyed, " ".join, False),
-        ("placement blockages", a.blockages, b.blockages, compare_counted, " ".join, False),
+        # The street blockages guide global placement only and are gone from the final layouts; make
+        # revb-carried-grid compares them at the grid stage.
+        ("placement blockages", a.blockages, b.blockages, compare_counted, " ".join, True),
         ("supply nets", {net: True for net in a.supply_nets}, {net: True for net in b.supply_nets},
          compare_keyed, lambda value: "supply net", False),
         (f"{RAIL_LAYER} rails", a.rails, b.rails, compare_counted, wire_text, False),
