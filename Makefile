@@ -211,10 +211,12 @@ define listed_check
 	@$(2) || { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
 endef
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 signoff-reva: gds clocks check-floorplan equiv
 	$(MAKE) scan-flush
 	$(MAKE) reset-x
-	signoff run signoff/privas_scc.toml -j $(THREADS) --out build/signoff/privas_scc
+	signoff run signoff/privas_scc.toml -j $(THREADS) --out build/signoff/privas_scc $(SIGNOFF_ARGS)
 
 # Pictures (generated, committed): the routed layout for the README, metal from the GDS with the SRAMs outlined and
 # named and the pass-through streets marked, and the placement density in 20 um bins with the window band outlined

@@ -26,7 +26,7 @@ $(REVB_NETLIST): FORCE
 signoff-revb: revb-layout
 	$(MAKE) revb-scan-flush
 	$(MAKE) revb-reset-x
-	signoff run signoff/privas_scc_revb.toml -j $(THREADS) --out build/signoff/privas_scc_revb
+	signoff run signoff/privas_scc_revb.toml -j $(THREADS) --out build/signoff/privas_scc_revb $(SIGNOFF_ARGS)
 
 # Every stage writes its DEF beside its database
 $(START_LAYOUT_DIR)/%.def: $(START_LAYOUT_DIR)/%.odb ;

@@ -19,7 +19,7 @@ $(LIBRARY_DIR)/$(1)/$(2)_$(3)_$(4).txt: scripts/library_timing.tcl flow/settings
 	@mkdir -p $$(@D)
 	@test -f build/signoff/$(1)/timing/$(2)/$(3)/effective.sdc || { echo "no sign-off run of $(1) in build/signoff"; exit 1; }
 	env DESIGN_DIR=build/$(1) THREADS=2 LIBERTY_FILES="$(5)" DEF_FILE=build/$(1)/layout/final.def \
-	  SPEF=build/signoff/$(1)/parasitics/$(3).spef SDC=build/signoff/$(1)/timing/$(2)/$(3)/effective.sdc OUTPUT=$$@.new \
+	  SPEF=build/signoff/$(1)/parasitics/$(3).spef SDC=build/signoff/$(1)/timing/$(2)/$(3)/effective.sdc OUTPUT=$$@.new PATHS=$$@ \
 	  openroad -exit -no_splash -threads 2 scripts/library_timing.tcl > $$@.log 2>&1 \
 	  && grep -q "^summary hold" $$@.new && mv $$@.new $$@ || { tail -n 5 $$@.log; exit 1; }
 LIBRARY_RESULTS += $(LIBRARY_DIR)/$(1)/$(2)_$(3)_$(4).txt

@@ -21,6 +21,13 @@ RELEASES = ("platform", "kit")
 
 def read_session(path):
     summary, endpoints = {}, {}
+    try:
+        return read_files(path, summary, endpoints)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        sys.exit(f"LIBRARY REPORT FAIL: {path}: {error}")
+
+
+def read_files(path, summary, endpoints):
     with open(path) as channel:
         for line in channel:
             words = line.split()
@@ -40,13 +47,13 @@ def read_session(path):
 
 
 def stages(check):
-    """(instance, cell, from pin, to pin) -> stage delay in ns, along the data path."""
+    """(instance, cell, from pin, to pin) -> (stage delay in ns, load at the output in pF), along the data path."""
     result = {}
     points = check["source_path"]
     for before, after in zip(points, points[1:]):
         if before["instance"] and before["instance"] == after["instance"]:
             key = (after["instance"], after["cell"], before["pin"].split("/")[-1], after["pin"].split("/")[-1])
-            result[key] = (after["arrival"] - before["arrival"]) * 1e9
+            result[key] = ((after["arrival"] - before["arrival"]) * 1e9, after.get("capacitance", 0.0) * 1e12)
     return result
 
 
@@ -101,7 +108,7 @@ def main():
 
     print("\nStage delays along the ten worst paths of each group, by cell (same path on both releases)")
     by_cell = collections.defaultdict(list)
-    largest = []
+    by_instance = {}
     for run, mode, corner in keys:
         for check in ("setup", "hold"):
             old_paths = {(p["startpoint"], p["endpoint"]): p for p in sessions[(run, mode, corner, "platform")][2][check]}
@@ -109,20 +116,30 @@ def main():
             for ends in set(old_paths) & set(new_paths):
                 old_stages, new_stages = stages(old_paths[ends]), stages(new_paths[ends])
                 for stage in set(old_stages) & set(new_stages):
-                    change = new_stages[stage] - old_stages[stage]
-                    by_cell[(check, stage[1], stage[2], stage[3])].append(change)
-                    largest.append((abs(change), change, run, mode, corner, check, stage))
+                    (old_delay, old_load), (new_delay, new_load) = old_stages[stage], new_stages[stage]
+                    record = (new_delay - old_delay, old_load, new_load)
+                    by_cell[(check, stage[1], stage[2], stage[3])].append(record)
+                    by_instance[(check, run, mode, corner, stage)] = record
     for check in ("setup", "hold"):
-        rows = [(sum(changes) / len(changes), len(changes), key) for key, changes in by_cell.items() if key[0] == check]
+        rows = [(sum(r[0] for r in records), records, key) for key, records in by_cell.items() if key[0] == check]
         rows.sort(key=lambda row: -abs(row[0]))
-        print(f"  {check}: {sum(row[1] for row in rows)} stages compared")
-        for mean, count, key in rows[:8]:
-            print(f"    {key[1]} {key[2]}->{key[3]}: mean {mean * 1000:+.1f} ps over {count} stages")
-    largest.sort(key=lambda row: -row[0])
-    print("  largest single stages:")
-    for size, change, run, mode, corner, check, stage in largest[:6]:
-        print(f"    {change * 1000:+.1f} ps {check} {run} {mode} {corner}: {stage[0]} ({stage[1]} {stage[2]}->{stage[3]})")
-
+        print(f"  {check}: {sum(len(row[1]) for row in rows)} stages compared; cells by summed change")
+        for total, records, key in rows[:8]:
+            loads = [r[2] / r[1] - 1 for r in records if r[1] > 0]
+            load_text = f", load {sum(loads) / len(loads) * 100:+.1f}%" if loads else ""
+            print(f"    {key[1]} {key[2]}->{key[3]}: {len(records)} stages, mean {total / len(records) * 1000:+.1f} ps"
+                  f"{load_text}")
+    print("  largest single stages (each instance once):")
+    seen = set()
+    for key, record in sorted(by_instance.items(), key=lambda item: -abs(item[1][0])):
+        check, run, mode, corner, stage = key
+        if stage[0] in seen:
+            continue
+        seen.add(stage[0])
+        print(f"    {record[0] * 1000:+.1f} ps {check} {run} {mode} {corner}: {stage[0]} ({stage[1]} {stage[2]}->{stage[3]}),"
+              f" load {record[1] * 1000:.2f} -> {record[2] * 1000:.2f} fF")
+        if len(seen) == 6:
+            break
 
 if __name__ == "__main__":
     main()

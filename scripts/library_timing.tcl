@@ -1,6 +1,6 @@
 # Timing of a routed layout on a given set of Liberty files, with sign-off's parasitics and effective constraints
 # of one mode and corner: worst and total slack, the worst endpoints and the cells of the worst paths.
-# Reads DEF_FILE, LIBERTY_FILES, SPEF, SDC and writes OUTPUT.
+# Reads DEF_FILE, LIBERTY_FILES, SPEF, SDC and writes OUTPUT, and PATHS.setup.json and PATHS.hold.json.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $threads
@@ -9,6 +9,9 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $memory_lefs {
     read_lef $lef
+}
+if {[llength $::env(LIBERTY_FILES)] == 0} {
+    error "no Liberty files given"
 }
 foreach lib $::env(LIBERTY_FILES) {
     read_liberty $lib
@@ -40,6 +43,6 @@ foreach {check side} {setup max hold min} {
 
 # The ten worst paths of each kind in full, for the cells along them
 foreach {check side} {setup max hold min} {
-    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format json > $::env(OUTPUT).$check.json
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format json > $::env(PATHS).$check.json
 }
 close $output
