@@ -203,13 +203,7 @@ signoff: signoff-reva
 	$(MAKE) signoff-revb
 	$(MAKE) compare
 	$(MAKE) views check-model RUN=privas_scc
-	$(MAKE) views RUN=privas_scc_revb
-	$(call listed_check,privas_scc_revb_model,$(MAKE) check-model RUN=privas_scc_revb)
-
-# An own check that fails stops the build unless signoff/pending lists it under the key $(1)
-define listed_check
-	@$(2) || { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
-endef
+	$(MAKE) views check-model RUN=privas_scc_revb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
