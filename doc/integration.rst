@@ -177,6 +177,40 @@ and the ``PARAMS`` register reads revision 0. Revision B adds palette coding, en
 ``PALETTE_EN`` is set, so software must leave it clear until the thin-client decoder firmware
 accepts the new tile type.
 
+Library and corners
+===================
+
+Both revisions are implemented, signed off and modeled on one library release: the kit's standard-cell
+Liberty, ``sg13g2_stdcell`` release 0.1.4 of 4 November 2025, and the kit's views of the two SRAMs
+(``RM_IHPSG13_1P_256x48_c2_bm_bist`` revision 1.0.4, ``RM_IHPSG13_2P_256x32_c2_bm_bist`` revision 1.0.0).
+``signoff/libraries.toml`` names the files, and synthesis, layout, sign-off, the timing models and their check
+all read them from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Used for
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup and hold, both modes
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - setup and hold, both modes, and power
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit's only fast SRAM corner)
+     - setup and hold, both modes
+
+Release 0.1.4 gives the pin capacitances as ranges, where 0.1.3 gave one value, and its delay tables differ by
+4 ps at most. With the ranges the loads along the worst setup paths rose by 4 to 12% and those along hold paths
+fell by 2 to 7%, so on the layouts of release 1.0 the older release read up to 116 ps more setup slack and 37
+ps more hold slack (run 013). The chip top should read the block's views with the same release.
+
 Hand-off views
 ==============
 
@@ -184,7 +218,8 @@ Each revision's views are built from its routed layout by ``make views``, with `
 revision A and ``RUN=privas_scc_revb`` for revision B. They are written to ``build/<run>/views/`` and
 are not kept in the repository. The target reads the layout's ``final.odb`` and ``final.gds`` as they
 stand and never reruns a layout step, so ``make gds`` must have run first. The sizes and times below
-are revision A's, from ``make views RUN=privas_scc THREADS=2``, which took 38 s in all.
+are revision A's of release 1.0, from ``make views RUN=privas_scc THREADS=2``, which took 38 s in all (run
+012). Those of release 1.1 differ from them by up to 7% (run 016).
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +294,11 @@ differ from the block's own file:
 * Port budgets count from the clock pins. The block counts each budget from the mean clock arrival at
   its registers, so the script adds that arrival to input delays and subtracts it from output
   delays. The ``-max`` figures take the slow corner's arrival and the ``-min`` figures the fast
-  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.648`` and their 0 ns becomes
-  ``-min 0.680``.
+  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.727`` and their 0 ns becomes
+  ``-min 0.754``.
 
 The arrivals are measured on the routed layout under the block's own constraints, with each corner's
-parasitics, and are the same in both modes:
+parasitics, and are the same in both modes. For revision A (run 016):
 
 .. list-table::
    :header-rows: 1
@@ -272,17 +307,17 @@ parasitics, and are the same in both modes:
      - Slow (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 1.648
-     - 0.680
+     - 1.727
+     - 0.754
    * - ``ring_clk``
-     - 0.768
-     - 0.306
+     - 0.779
+     - 0.320
 
 Note that each figure holds at its own corner only, and read at the other corner it is off by the
 change in arrival (0.97 ns for ``core_clk``). Timing the flat layout with ``privas_scc.sdc`` at the
-slow corner therefore shows hold misses at 196 inputs (119 of them ``fm_rsp_data``), the worst
--0.244 ns at ``pix_buffer``, which the block's own constraints don't have. At the fast corner no port
-misses hold (both from ``model_check/flat_*.txt`` of ``make check-model``).
+slow corner therefore shows hold misses at 206 inputs (118 of them ``fm_rsp_data``), the worst
+-0.344 ns at ``fm_req_ready``, which the block's own constraints don't have. At the fast corner no port
+misses hold (both from ``model_check/flat_*.txt`` of ``make check-model``, run 016).
 
 Timing model
 ------------
@@ -290,7 +325,11 @@ Timing model
 Each corner's model is written in a session that loads only that corner's libraries and SPEF (slow
 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C), from ``privas_scc.sdc``. With several
 corners in one session, a fast model gets the slow corner's clock-to-output, which would hide hold
-misses at the chip top. The model holds each input's setup and hold against ``core_clk`` or
+misses at the chip top. The session times the inputs of each gate one at a time, as sign-off does. The
+router's timer by default takes inputs that carry one signal as switching together, which shortens min
+delays, and a model written that way asked 34.7 ps more hold at revision B's ``fm_rsp_valid`` than the flat
+layout (run 014). A chip top whose timer does count such inputs together will see slightly shorter min
+delays inside the block than the model gives. The model holds each input's setup and hold against ``core_clk`` or
 ``ring_clk``, each output's clock-to-output, the clock pins' insertion delay and the pin capacitances.
 It is written in the ``func`` mode, so ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs.
 
@@ -311,50 +350,36 @@ and compares the worst setup and hold slack of every port. For an output these a
 earliest clock-to-output. A port that is timed on one side only fails the check, and the resets are
 listed and left out. The tolerance is 10 ps, a fifth of the hold uncertainty. Of the 1,156 checks a
 corner, 20 belong to ``scan_en``, ``scan_mode`` and ``scan_in``, which are held by case analysis and
-read a slack of 0 on both sides. For revision A (run 012):
+read a slack of 0 on both sides. Run 016 gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Revision, corner
      - Port checks
      - Largest difference (ps)
      - Where
      - Result
-   * - slow
+   * - A, slow
      - 1,156
-     - 7.7
-     - ``ring_in_data[3]`` hold
+     - 4.1
+     - ``pix_ready`` setup
      - MODEL PASS
-   * - fast
+   * - A, fast
      - 1,156
-     - 1.9
-     - ``ring_in_data[1]`` hold
+     - 1.8
+     - ``ring_in_ready`` setup
      - MODEL PASS
-
-For revision B (run 012) the check fails at one port. The model's hold at ``fm_rsp_valid`` lies 34.7 ps
-(slow) and 15.8 ps (fast) below the flat layout's, and every other port lies within the tolerance. The model
-is the pessimistic side there, so a chip top timed with it sees that input's hold as worse than it is. We have
-not settled the cause, and ``signoff/pending`` lists the miss.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Port checks
-     - Largest difference (ps)
-     - Where
-     - Result
-   * - slow
+   * - B, slow
      - 1,156
-     - 34.7
-     - ``fm_rsp_valid`` hold
-     - MODEL FAIL
-   * - fast
+     - 5.9
+     - ``pix_ready`` setup
+     - MODEL PASS
+   * - B, fast
      - 1,156
-     - 15.8
-     - ``fm_rsp_valid`` hold
-     - MODEL FAIL
+     - 2.2
+     - ``cs_data[27]`` setup
+     - MODEL PASS
 
 The check was seen to fail on a copy of the slow model with one setup value of ``pix_valid`` raised
 by 50 ps (a difference of 52.1 ps), and on a copy of the fast model with the hold arc of ``cs_ready``

@@ -129,7 +129,7 @@ lie between 50 and 80%. The only full bins sit at the mouths of the two streets 
 sides of the lower bank rows, beside the streets that a density limit keeps sparse. We did not look further into
 them: global routing had no overflow and the router left no marker there.
 
-.. image:: images/density.png
+.. image:: images/density_008.png
    :width: 600
    :alt: placement density of the routed revision A in 20 um bins
 
