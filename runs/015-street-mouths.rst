@@ -100,10 +100,10 @@ violation before or after.
    :alt: placement density of the routed revision A in 20 um bins after the fix
 
 Revision B runs the same stage. Its final layout had 470 full bins before and has 186 after, 16 of them near a
-street mouth. The rest lie at the pin edges and in the emitter's and builder's parts of the entropy band, where
-revision B is denser (placeable density 65.5% before the clock tree). Its placed cells went from 49,997 to
-50,618, of which 599 more clock buffers, and the flow's final setup slack at the slow corner from +0.354 to
-+0.495 ns.
+street mouth. The rest are spread over the logic bands, the largest groups emitter registers and logic, since
+revision B is denser (placeable density 66.8% before the clock tree, against revision A's 60.0%). Its final cells went from 49,997 to
+50,618, 599 of the 621 more being clock buffers, and the flow's final setup slack at the slow corner from +0.354
+to +0.495 ns.
 
 The removal was run twice, before and after the soft tries, and gave the same layout both times, since the flow
 repeats exactly at a fixed thread count (8).

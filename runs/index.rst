@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast
 corner for hold, with 5% OCV and the specification's uncertainty. Area is the placed standard-cell area without
-fill. Runs 007 and 010 had no layout of their own. Records of each run are in the files beside this one.
+fill. Runs 007 and 010 had no layout of their own. Sign-off timed runs up to 012 on the flow platform's cell
+Liberty (release 0.1.3) and runs from 016 on the kit's (0.1.4); run 013 gives both. Records of each run are in
+the files beside this one.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,43 @@ fill. Runs 007 and 010 had no layout of their own. Records of each run are in th
      - 0
      - 0
      - 1,020,585 (A), 1,136,760 (B)
+   * - 013
+     - ``86d577b``
+     - release 1.0's layouts timed on both cell Liberty releases
+     - 44,511 (A), 49,997 (B)
+     - +0.331 (A), +0.382 (B) on 0.1.4
+     - 0
+     - +0.029 (A), +0.046 (B) on 0.1.4
+     - as run 012
+     - 0
+     - 1,020,585 (A), 1,136,760 (B)
+   * - 014
+     - ``4c516af``
+     - timing models written by the sign-off timer's rule
+     - as run 016
+     - as run 016
+     - 0
+     - as run 016
+     - as run 016
+     - 0
+     - as run 016
+   * - 015
+     - ``4a33ae8``
+     - street cells kept in the streets at detailed placement
+     - 44,293 (A), 50,618 (B)
+     - as run 016
+     - 0
+     - as run 016
+     - as run 016
+     - 0
+     - as run 016
+   * - 016
+     - ``d6cf1c9``
+     - release 1.1: both revisions from a clean checkout, and the release runs
+     - 44,293 (A), 50,618 (B)
+     - +0.748 (A), +0.573 (B)
+     - 0
+     - +0.062 (A), +0.039 (B)
+     - 1 gcell edge (A), 8 (B)
+     - 0
+     - 1,021,251 (A), 1,142,400 (B)
