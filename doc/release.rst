@@ -52,8 +52,8 @@ build.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - ``--release``
-     - RELEASE_A
-     - RELEASE_B
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - comparison (``make compare``)
      - reference
      - COMPARE PASS

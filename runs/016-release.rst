@@ -4,10 +4,11 @@ Run 016: release 1.1 from a clean checkout, and the release runs
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit ``d6cf1c9``, with an empty
 build folder and an empty home, rebuilt revision A and revision B from the RTL on the kit's Liberty, signed each
 off while recording its figures in ``runs/signoff.csv``, compared the two layouts, and built and checked the
-hand-off views of both. The checkout was then moved to the release commit, whose later commits change the
-Makefile's ``signoff`` target (revision B's model check may no longer fail), remove ``signoff/pending`` and add
-documents, and ``signoff run signoff/privas_scc.toml --release`` and ``signoff run signoff/privas_scc_revb.toml
---release`` ran on the same build.
+hand-off views of both. The checkout was then moved to ``aa7883b``, which adds the recorded figures. The commits
+between the two change the Makefile's ``signoff`` target (revision B's model check may no longer fail), remove
+``signoff/pending``, and add documents, pictures and run records. They change no design source, flow script or
+sign-off configuration. ``signoff run signoff/privas_scc.toml --release`` and ``signoff run
+signoff/privas_scc_revb.toml --release`` then ran on the same build, side by side.
 
 .. code-block:: text
 
@@ -15,10 +16,14 @@ documents, and ``signoff run signoff/privas_scc.toml --release`` and ``signoff r
    SIGNOFF PASS privas_scc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
    COMPARE PASS
    MODEL PASS (A slow 4.1 ps, A fast 1.8 ps, B slow 5.9 ps, B fast 2.2 ps)
-   RELEASE_LINES
+   --release, revision A: SIGNOFF PASS privas_scc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   --release, revision B: SIGNOFF PASS privas_scc_revb: 31 passed; not applicable: rebuilt, levels, faults
 
 The project's own checks passed on both layouts: floorplan and scan check, scan flush of every chain, the
-four-state reset run, the clock report and the timing-model comparison. CI_LINE
+four-state reset run, the clock report and the timing-model comparison. Both ``--release`` runs checked the lock
+and the recorded figures (``record``, 17 and 18 items). ``make signoff`` took 62 minutes and the two release runs
+28 and 31 minutes side by side. CI (``.ci/run`` on a clean clone of ``aa7883b`` with an empty home) passed in
+30 minutes, at low priority beside the two release runs.
 
 Timing
 ------
