@@ -11,10 +11,11 @@ outline, pin positions and order, SRAM places and supply grid. The RTL and the t
 Release commit
 ==============
 
-The release commit is the one that adds the record of run 016 (``runs/016-release.rst``). Its design sources,
-scripts and configurations are those of commit ``d6cf1c9``, from which run 016 rebuilt both revisions. The
-commits between the two change only documents, run records and ``runs/signoff.csv``. Release 1.0 is commit
-``6815144`` (sources ``13e1a2f``, run 012).
+The release commit is the one that lands this file with the full record of run 016 (``runs/016-release.rst``).
+Its design sources, flow scripts and sign-off configurations are those of commit ``d6cf1c9``, from which run 016
+rebuilt both revisions. The commits between the two change the Makefile's ``signoff`` target (revision B's model
+check may no longer fail), remove ``signoff/pending``, and otherwise change only documents, pictures, run
+records and ``runs/signoff.csv``. Release 1.0 is commit ``6815144`` (sources ``13e1a2f``, run 012).
 
 What changed from 1.0
 =====================
