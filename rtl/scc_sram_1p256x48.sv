@@ -10,6 +10,7 @@ module scc_sram_1p256x48 (
 
   logic [47:0] macro_dout;
   logic [47:0] capture;
+  logic        read_done;
 
   // MEN, WEN and REN are active high. WEN with REN would write through, which we never use.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
@@ -32,9 +33,13 @@ module scc_sram_1p256x48 (
     .A_BIST_BM  (48'h0)
   );
 
-  // Read data settles about 5.3 ns after the clock, so nothing but this flop sits on it
+  // Read data settles about 5.3 ns after the clock, so nothing but this flop sits on it. The macro's output
+  // changes only on a read, so the flop loads only in the cycle after one and holds the same value otherwise.
   always_ff @(posedge clk) begin
-    capture <= macro_dout;
+    read_done <= ce && !we;
+    if (read_done) begin
+      capture <= macro_dout;
+    end
   end
 
   assign rdata = capture;

@@ -12,6 +12,7 @@ module scc_sram_2p256x32 (
   logic [31:0] macro_dout;
   logic [31:0] capture;
   logic [31:0] unused_write_dout;
+  logic        read_done;
 
   // The macro has no collision handling, so a read and a write of one address in one cycle is left undefined
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -51,9 +52,13 @@ module scc_sram_2p256x32 (
     .B_BIST_BM  (32'h0)
   );
 
-  // Read data settles about 5.3 ns after the clock, so nothing but this flop sits on it
+  // Read data settles about 5.3 ns after the clock, so nothing but this flop sits on it. Port A's output
+  // changes only on a read, so the flop loads only in the cycle after one and holds the same value otherwise.
   always_ff @(posedge clk) begin
-    capture <= macro_dout;
+    read_done <= read_enable;
+    if (read_done) begin
+      capture <= macro_dout;
+    end
   end
 
   assign read_data = capture;
