@@ -352,7 +352,13 @@ module scc_window
     read_parity <= tag_capture.parity;
     read_offered <= tag_capture.offered;
     read_align <= tag_capture.align;
-    read_data <= bank_rdata;
+  end
+
+  // The rows go to the rotator only with read_valid, so they load only with a read tag
+  always_ff @(posedge clk) begin
+    if (tag_capture.valid) begin
+      read_data <= bank_rdata;
+    end
   end
 
   // Row counts
