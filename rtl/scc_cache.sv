@@ -2,6 +2,10 @@
 // A pixel reads its entry one cycle after issue and writes its own color the cycle after that, so only the
 // write of the pixel just before it can still be in flight. That write is compared by index and replaces the
 // read data. Tag 0 marks a cleared entry, and the 256 entries are cleared after reset and on request.
+// A pixel that repeats the key {frame tag, color} of the pixel issued before it is a hit by construction: that
+// pixel wrote the same key to the same entry, and only a clear, during which no repeat is taken, writes
+// otherwise. A repeat therefore neither reads nor writes the SRAM, and the stage registers keep the key of the
+// last pixel that did, which is the same.
 module scc_cache
   import scc_pkg::*;
 (
@@ -19,19 +23,28 @@ module scc_cache
   output logic [7:0]  index
 );
 
+  // Repeat of the last issued key
+  logic        last_valid;
+  logic [31:0] last_key;
+  logic        issue_repeat;
+  logic        issue_fresh;
+
   // Read stage (B)
   logic        read_valid;
+  logic        read_repeat;
   logic [7:0]  read_index;
   logic [23:0] read_rgb;
   logic [7:0]  read_tag;
 
   // Write stage (C)
   logic        write_valid;
+  logic        write_repeat;
   logic [7:0]  write_index;
   logic [31:0] write_entry;
 
   // Wait stage (C)
   logic        wait_valid;
+  logic        wait_repeat;
   logic [7:0]  wait_index;
   logic [31:0] wait_key;
   logic        wait_bypass;
@@ -39,6 +52,7 @@ module scc_cache
 
   // Compare stage (D)
   logic        compare_valid;
+  logic        compare_repeat;
   logic [7:0]  compare_index;
   logic [31:0] compare_key;
   logic        bypass;
@@ -56,44 +70,81 @@ module scc_cache
   logic [7:0]  sram_write_addr;
   logic [31:0] sram_write_data;
 
-  // Read stage
+  // Repeat detection. No repeat is taken from a pixel issued before or during a clear.
+  assign issue_repeat = last_valid && (last_key == {frame_tag, issue_rgb});
+  assign issue_fresh = issue_valid && !issue_repeat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      write_valid <= 1'b0;
-      wait_valid <= 1'b0;
-      compare_valid <= 1'b0;
-    end else begin
-      read_valid <= issue_valid;
-      write_valid <= read_valid;
-      wait_valid <= read_valid;
-      compare_valid <= wait_valid;
+      last_valid <= 1'b0;
+    end else if (busy) begin
+      last_valid <= 1'b0;
+    end else if (issue_valid) begin
+      last_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_index <= color_hash(issue_rgb);
-    read_rgb <= issue_rgb;
-    read_tag <= frame_tag;
+    if (issue_valid) begin
+      last_key <= {frame_tag, issue_rgb};
+    end
+  end
+
+  // Read stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_repeat <= 1'b0;
+      write_valid <= 1'b0;
+      write_repeat <= 1'b0;
+      wait_valid <= 1'b0;
+      wait_repeat <= 1'b0;
+      compare_valid <= 1'b0;
+      compare_repeat <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+      read_repeat <= issue_valid && issue_repeat;
+      write_valid <= read_valid;
+      write_repeat <= read_repeat;
+      wait_valid <= read_valid;
+      wait_repeat <= read_repeat;
+      compare_valid <= wait_valid;
+      compare_repeat <= wait_repeat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_fresh) begin
+      read_index <= color_hash(issue_rgb);
+      read_rgb <= issue_rgb;
+      read_tag <= frame_tag;
+    end
   end
 
   // Write stage, and the in-flight write that the read in the same cycle cannot see
   always_ff @(posedge clk) begin
-    write_index <= read_index;
-    write_entry <= {read_tag, read_rgb};
-    wait_index <= read_index;
-    wait_key <= {read_tag, read_rgb};
-    wait_bypass <= write_valid && (write_index == read_index);
-    wait_entry <= write_entry;
-    compare_index <= wait_index;
-    compare_key <= wait_key;
-    bypass <= wait_bypass;
-    bypass_entry <= wait_entry;
+    if (read_valid && !read_repeat) begin
+      write_index <= read_index;
+      write_entry <= {read_tag, read_rgb};
+      wait_index <= read_index;
+      wait_key <= {read_tag, read_rgb};
+      wait_bypass <= write_valid && !write_repeat && (write_index == read_index);
+      wait_entry <= write_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_valid && !wait_repeat) begin
+      compare_index <= wait_index;
+      compare_key <= wait_key;
+      bypass <= wait_bypass;
+      bypass_entry <= wait_entry;
+    end
   end
 
   scc_sram_2p256x32 ram (
     .clk         (clk),
-    .read_enable (read_valid),
+    .read_enable (read_valid && !read_repeat),
     .read_addr   (read_index),
     .read_data   (stored),
     .write_enable(sram_write),
@@ -101,7 +152,7 @@ module scc_cache
     .write_data  (sram_write_data)
   );
 
-  assign sram_write = clearing || write_valid;
+  assign sram_write = clearing || (write_valid && !write_repeat);
   assign sram_write_addr = clearing ? clear_index : write_index;
   assign sram_write_data = clearing ? 32'd0 : write_entry;
 
@@ -112,7 +163,7 @@ module scc_cache
     if (!rst_n) begin
       hit <= 1'b0;
     end else begin
-      hit <= compare_valid && (entry == compare_key);
+      hit <= compare_valid && (compare_repeat || (entry == compare_key));
     end
   end
 
