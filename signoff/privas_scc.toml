@@ -8,6 +8,12 @@ synth = "build/privas_scc/synth/privas_scc.v"
 def = "build/privas_scc/layout/final.def"
 gds = "build/privas_scc/layout/final.gds"
 
+# Release 1.2's power target: the workload at the typical corner at least 10% below release 1.1's 74.600 mW
+# (run 016)
+[[goal]]
+figure = "power_mw"
+max = 67.14
+
 # Modes
 [[mode]]
 name = "func"

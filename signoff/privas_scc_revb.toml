@@ -22,6 +22,12 @@ reason = "revision B keeps revision A's outline, pin positions and order, macro 
 figure = "final_utilization_pct"
 value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
 
+# Release 1.2's power target: revision B's workload at the typical corner at least 10% below release 1.1's
+# 77.922 mW (run 016)
+[[goal]]
+figure = "power_mw"
+max = 70.13
+
 # Power on revision B's own workload, the workload's frames with PALETTE_EN set
 [power]
 workload = "test=revb_workload"
