@@ -212,6 +212,17 @@ signoff-reva: gds clocks check-floorplan equiv
 	$(MAKE) reset-x
 	signoff run signoff/privas_scc.toml -j $(THREADS) --out build/signoff/privas_scc $(SIGNOFF_ARGS)
 
+# Workload power by kind and unit from each revision's sign-off run (after make signoff, or a run of the power
+# check with --out build/signoff/NAME)
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py
+	@for run in privas_scc privas_scc_revb; do \
+	   test -f build/signoff/$$run/power/instances.tsv || { echo "no sign-off power table of $$run"; exit 1; }; \
+	   python3 scripts/power_breakdown.py build/signoff/$$run --out build/signoff/$$run/power_breakdown.txt \
+	     > /dev/null || exit 1; \
+	   echo "build/signoff/$$run/power_breakdown.txt"; \
+	 done
+
 # Pictures (generated, committed): the routed layout for the README, metal from the GDS with the SRAMs outlined and
 # named and the pass-through streets marked, and the placement density in 20 um bins with the window band outlined
 # for the run record

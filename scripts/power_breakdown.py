@@ -12,10 +12,13 @@ pin: tree buffers and inverters, clock gates and the capture of a gate's enable)
 part of an instance's name where synthesis kept it (u_window, gen_engine[0]); an instance that the layout or
 synthesis named afresh takes the unit that holds most of the registers and SRAMs it feeds, or 'shared' where no unit
 holds half of them. Registers are also split by whether their clock is gated and by how often their output
-toggles. Any table line, netlist line or activity line that can't be read stops the script with an error.
+toggles. Any table line, netlist line or activity line that can't be read stops the script with an error, and so
+does a kind whose total differs by more than 0.01 mW from sign-off's own figure for it in report.json
+(macro_power_mw, sequential_power_mw, clock_power_mw, combinational_power_mw).
 """
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -30,7 +33,11 @@ def fail(message):
 def read_table(path):
     power = {}
     cells = {}
-    with open(path) as table:
+    try:
+        table = open(path)
+    except OSError as error:
+        fail(f"can't read {path}: {error.strerror}")
+    with table:
         header = table.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
             fail(f"{path}: unexpected header {header}")
@@ -49,9 +56,16 @@ def read_table(path):
     return power, cells
 
 
+def read_file(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"can't read {path}: {error.strerror}")
+
+
 def read_netlist(path):
     """Instances with their cell and pin connections, from a flat structural Verilog netlist."""
-    text = open(path).read()
+    text = read_file(path)
     body = text[text.index(");") + 2:]
     instances = {}
     statement = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S)
@@ -74,14 +88,14 @@ def read_netlist(path):
 def read_activity(path):
     rates = {}
     line_format = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
-    with open(path) as activity:
-        for line in activity:
-            if not line.startswith("set "):
-                continue
-            match = line_format.match(line.rstrip("\n"))
-            if not match:
-                fail(f"{path}: can't read '{line[:80]}'")
-            rates[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    # Every line that sets an activity is read; the rest is the loop that applies them
+    for line in read_file(path).splitlines():
+        if not line.startswith("set "):
+            continue
+        match = line_format.match(line)
+        if not match:
+            fail(f"{path}: can't read '{line[:80]}'")
+        rates[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
     if not rates:
         fail(f"{path}: no activity")
     return rates
@@ -217,6 +231,15 @@ def main():
                 detail[5] += total
 
     kinds = ["sram", "register", "clock", "logic"]
+    report = json.loads(read_file(f"{base}/report.json"))
+    figures = report.get("figures", {})
+    for kind, figure in zip(kinds, ["macro_power_mw", "sequential_power_mw", "clock_power_mw",
+                                    "combinational_power_mw"]):
+        if figure not in figures:
+            fail(f"{base}/report.json has no {figure}")
+        mine = sum(table[unit][kind] for unit in table) * 1e3
+        if abs(mine - figures[figure]) > 0.01:
+            fail(f"{kind}: {mine:.3f} mW here against sign-off's {figure} {figures[figure]:.3f}")
     lines = []
     say = lines.append
     say(f"Workload power by unit and kind, mW (from {base})")
