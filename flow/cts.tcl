@@ -55,10 +55,15 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
 # Register trees
 # The kit's Liberty limits every fanout to 8, clock nets included.
+# Unbounded, the tree builder spends up to a tenth of the period on skew where it helps timing, and hangs gated
+# branches early or late by up to 0.17 ns. The clock report holds every register within 2% of the period of the
+# mean, so the tree is built to that skew, through the router's option that views.tcl reads from the tool folder.
 set cluster_size 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
-clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffers -root_buf $root_buffer
+set max_skew [expr {0.02 * [get_property [get_clocks core_clk] period]}]
+clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffers -root_buf $root_buffer \
+    {*}[clock_tree_skew_options $max_skew]
 
 # Early SRAM branch
 # A root buffer on the clock port drives the SRAM pins through a tree of their own, which is built without

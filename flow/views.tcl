@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 # Options of the router's own, from the tool folder
+# The tree builder's bound on skew has no option among OpenROAD's own, so without the hook the tree is unbounded.
 set hold_repair_options {}
+proc clock_tree_skew_options {skew} {
+    return {}
+}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
