@@ -40,13 +40,17 @@ proc worst_slacks {} {
 read_extracted_wires $reports/eco
 lassign [worst_slacks] setup hold shift_hold
 
-# Clock gates with late branches
+# Clock gates with late or early branches
 # The tree builder hangs a clock gate about where a register would hang, but the gate and the buffers behind it
 # add up to half a nanosecond. On extracted wires such a branch can end more than 2% of the period after the
 # registers' mean, the clock report's bound. A gate whose latest register lies over gate_lateness_limit after the
 # mean at the slow corner is moved one level up the tree, onto the input net of the buffer that drives it, where
 # that net has room under the fanout limit.
+# The builder also hangs some gates on early leaves to make up for that delay, and such a branch can end as far
+# before the mean (u_ingest.frame_number, 0.159 ns, once the refill and capture registers were gated). A gate
+# whose earliest register lies over the same limit before the mean gets one buffer in front of its clock pin.
 set gate_lateness_limit 0.12
+set gate_delay_buffer sg13g2_buf_2
 set fanout_limit 8
 proc register_arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -79,6 +83,7 @@ proc gated_registers {gate} {
 set block [ord::get_db_block]
 set register_mean [mean_clock_arrival core_clk slow]
 set late_gates {}
+set early_gates {}
 foreach gate [$block getInsts] {
     if {![regexp {gcp_} [[$gate getMaster] getName]]} continue
     set times {}
@@ -90,10 +95,13 @@ foreach gate [$block getInsts] {
     }
     if {[llength $times] && [tcl::mathfunc::max {*}$times] - $register_mean > $gate_lateness_limit} {
         lappend late_gates $gate
+    } elseif {[llength $times] && $register_mean - [tcl::mathfunc::min {*}$times] > $gate_lateness_limit} {
+        lappend early_gates $gate
     }
 }
 puts [format "clock gates with a branch over %.2f ns after the mean of %.3f ns: %d" $gate_lateness_limit \
     $register_mean [llength $late_gates]]
+puts [format "clock gates with a branch over %.2f ns before the mean: %d" $gate_lateness_limit [llength $early_gates]]
 
 # Repair only where a check comes near failing
 # The wires are extracted at sign-off's RC corners, so the margins cover only what still differs: each corner
@@ -101,7 +109,7 @@ puts [format "clock gates with a branch over %.2f ns after the mean of %.3f ns: 
 # are placed next to their old places, and only their nets are routed again.
 set setup_target 0.25
 set hold_margin 0.03
-if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || [llength $late_gates]} {
+if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || [llength $late_gates] || [llength $early_gates]} {
     global_route -start_incremental
     foreach gate $late_gates {
         set clock_pin [$gate findITerm CLK]
@@ -118,6 +126,17 @@ if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || [llength
             }
         }
         puts "clock gate [$gate getName] moved from [$net getName] to [$upper getName]"
+    }
+    set delayed 0
+    foreach gate $early_gates {
+        set net [[$gate findITerm CLK] getNet]
+        insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+            -buffer_name clock_delay_gate_$delayed -net_name clock_delay_gate_$delayed
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "clock gate [$gate getName] delayed by a $gate_delay_buffer on [$net getName]"
+        incr delayed
     }
     if {$shift_hold < $hold_margin} {
         read_mode shift
