@@ -56,7 +56,9 @@ cache is read at the pixel's hash three cycles before the pixel's choice, and ev
 compares the pixel with its reference pixel in the cycle before the choice. All hit bits are
 registered, and in the choice cycle the tokenizer picks one of a match, a cache hit or a residual. It writes a 48-bit token into the tile's
 buffer and counts the token's kind and residual classes in the tile's histograms. The pixel's color
-is written into the cache at its hash whatever its token kind.
+is written into the cache at its hash whatever its token kind. A pixel whose frame tag and color repeat
+those of the pixel before it neither reads nor writes the cache's SRAM: that pixel left the same entry
+at the same hash, so the pixel is a hit, and no repeat is taken across a clear.
 
 When pixel 255 has been counted, the histograms and a descriptor of the tile go to the table builder.
 The builder computes four codes from the histograms alone (one for the token kinds and one for the
@@ -94,7 +96,7 @@ Units
      - 2,500
    * - ``scc_cache``
      - 256-entry color cache in the two-port 256x32. Lookup three cycles ahead of the choice, bypass
-       of the previous pixel's write, clear after reset and at a tag wrap.
+       of the previous pixel's write, no access for a repeated key, clear after reset and at a tag wrap.
      - 900
    * - ``scc_window``
      - 16 tile slots in eight 256x48 banks, refill requests, the refill gearbox (three 128-bit
@@ -357,7 +359,8 @@ and the supply pins are Metal4 stripes. Over a macro only Metal5 is free for rou
 
 At the slow corner, read data arrives 5.26 to 5.57 ns after the clock, and DOUT drives at most 64 fF.
 Every read port is therefore captured by a flop at the macro's pins, with no logic in between, and the
-wrappers contain that flop. The macros also latch their inputs late. At the slow corner and with sharp
+wrappers contain that flop. The macro's output changes only on a read, so the flop loads only in the
+cycle after one. The macros also latch their inputs late. At the slow corner and with sharp
 slews the hold time is about 1.1 ns on DIN and 0.85 ns on ADDR, while the setup times of both are
 negative. We therefore take the macro clock pins from an early branch of the clock tree, about 0.8 ns
 ahead of the registers. This clears the input hold without delay cells and gives the same 0.8 ns back
@@ -390,7 +393,8 @@ The core clock tree meets the kit's fanout limit of 8 and has one early branch f
 pins. Wide registers that load only now and then are clocked through ``scc_clock_gate`` (an
 ``sg13g2_slgcp_1`` inside): the engines' segments, the pixel history and frame snapshot, the
 histogram sets and tile descriptors, the rotator's held row and the refill rows. With three engines
-that makes 16 gates. The ring clock tree is small and stays in the south streets. Insertion delay and
+that makes 16 gates. The register tree is built to a skew of 2% of the period, the bound that the
+clock report holds every register to around the mean. The ring clock tree is small and stays in the south streets. Insertion delay and
 skew at the registers, and the SRAM clock arrival against the registers' mean, are measured at the
 clock tree stage and recorded in runs/.
 
