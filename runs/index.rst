@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast
 corner for hold, with 5% OCV and the specification's uncertainty. Area is the placed standard-cell area without
 fill. Runs 007 and 010 had no layout of their own. Sign-off timed runs up to 012 on the flow platform's cell
-Liberty (release 0.1.3) and runs from 016 on the kit's (0.1.4); run 013 gives both. Records of each run are in
+Liberty (release 0.1.3) and runs from 016 on the kit's (0.1.4); run 013 gives both. Overflow is what global
+routing left before detailed routing. Records of each run are in
 the files beside this one.
 
 .. list-table::
@@ -180,3 +181,23 @@ the files beside this one.
      - 1 gcell edge (A), 8 (B)
      - 0
      - 1,021,251 (A), 1,142,400 (B)
+   * - 017
+     - ``734edef``
+     - power breakdown of release 1.1, the RTL changes and the clock tree, judged by sign-off's power check
+     - as run 018
+     - +1.073 (A), +0.468 (B), unbounded tree
+     - 0
+     - +0.061 (A), +0.046 (B), unbounded tree
+     - as run 018
+     - as run 018
+     - as run 018
+   * - 018
+     - ``c693195``
+     - release 1.2: both revisions from a clean checkout, and the release runs
+     - 44,729 (A), 50,042 (B)
+     - +1.297 (A), +0.799 (B)
+     - 0
+     - +0.029 (A), +0.061 (B)
+     - 35 tracks (A), 12 (B)
+     - 0
+     - 1,041,752 (A), 1,155,865 (B)
