@@ -294,30 +294,39 @@ differ from the block's own file:
 * Port budgets count from the clock pins. The block counts each budget from the mean clock arrival at
   its registers, so the script adds that arrival to input delays and subtracts it from output
   delays. The ``-max`` figures take the slow corner's arrival and the ``-min`` figures the fast
-  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.727`` and their 0 ns becomes
-  ``-min 0.754``.
+  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 5.036`` and their 0 ns becomes
+  ``-min 0.889`` (revision A, release 1.2).
 
 The arrivals are measured on the routed layout under the block's own constraints, with each corner's
-parasitics, and are the same in both modes. For revision A (run 016):
+parasitics, and are the same in both modes. Release 1.2 (run 018):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Slow (ns)
-     - Fast (ns)
+     - A, slow (ns)
+     - A, fast (ns)
+     - B, slow (ns)
+     - B, fast (ns)
    * - ``core_clk``
-     - 1.727
-     - 0.754
+     - 2.036
+     - 0.889
+     - 1.808
+     - 0.792
    * - ``ring_clk``
-     - 0.779
-     - 0.320
+     - 0.713
+     - 0.299
+     - 1.058
+     - 0.472
 
-Note that each figure holds at its own corner only, and read at the other corner it is off by the
-change in arrival (0.97 ns for ``core_clk``). Timing the flat layout with ``privas_scc.sdc`` at the
-slow corner therefore shows hold misses at 206 inputs (118 of them ``fm_rsp_data``), the worst
--0.344 ns at ``fm_req_ready``, which the block's own constraints don't have. At the fast corner no port
-misses hold (both from ``model_check/flat_*.txt`` of ``make check-model``, run 016).
+Release 1.2 builds the register tree to a skew bound, and revision A's registers are clocked 0.31 ns
+later at the slow corner than in release 1.1 (1.727 ns); the port budgets of the standalone SDC move
+with them. Note that each figure holds at its own corner only, and read at the other corner it is off
+by the change in arrival (1.15 ns for revision A's ``core_clk``). Timing the flat layout with
+``privas_scc.sdc`` at the slow corner therefore shows hold misses at 273 inputs of revision A (128 of
+them ``fm_rsp_data``), the worst -0.605 ns at ``fm_req_ready``, and at 245 of revision B, the worst
+-0.578 ns at ``fm_rsp_data[118]``, which the block's own constraints don't have. At the fast corner no
+port misses hold (all from ``model_check/flat_*.txt`` of ``make check-model``, run 018).
 
 Timing model
 ------------
@@ -350,7 +359,7 @@ and compares the worst setup and hold slack of every port. For an output these a
 earliest clock-to-output. A port that is timed on one side only fails the check, and the resets are
 listed and left out. The tolerance is 10 ps, a fifth of the hold uncertainty. Of the 1,156 checks a
 corner, 20 belong to ``scan_en``, ``scan_mode`` and ``scan_in``, which are held by case analysis and
-read a slack of 0 on both sides. Run 016 gave:
+read a slack of 0 on both sides. Run 018 (release 1.2) gave:
 
 .. list-table::
    :header-rows: 1
@@ -362,23 +371,23 @@ read a slack of 0 on both sides. Run 016 gave:
      - Result
    * - A, slow
      - 1,156
-     - 4.1
+     - 6.8
      - ``pix_ready`` setup
      - MODEL PASS
    * - A, fast
      - 1,156
-     - 1.8
-     - ``ring_in_ready`` setup
+     - 1.0
+     - ``ring_out_valid`` setup
      - MODEL PASS
    * - B, slow
      - 1,156
-     - 5.9
+     - 6.9
      - ``pix_ready`` setup
      - MODEL PASS
    * - B, fast
      - 1,156
-     - 2.2
-     - ``cs_data[27]`` setup
+     - 3.7
+     - ``ring_in_valid`` setup
      - MODEL PASS
 
 The check was seen to fail on a copy of the slow model with one setup value of ``pix_valid`` raised
