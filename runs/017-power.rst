@@ -72,10 +72,11 @@ Release 1.1, revision B (run 016), mW:
 What it says
 ------------
 
-The unit figures of the job's statement hold on release 1.1: the window's 1,836 registers draw 6.1 mW, the
-ingest's 1,225 draw 5.5, the emitter's 1,693 draw 3.3, the tokenizer's 902 draw 2.3, the pass-through's 290 draw
-2.0 and the cache's 281 draw 1.7 (revision A). Registers and clock together draw 39.9 mW. The register split
-gives the reason:
+By unit, release 1.1's registers draw what release 1.0's did (run 012's sign-off folder, read with the same
+script): the window's 1,836 draw 6.1 mW, the ingest's 1,225 draw 5.5, the emitter's 1,693 draw 3.3, the
+tokenizer's 902 draw 2.3, the pass-through's 290 draw 2.0 and the cache's 281 draw 1.7 (revision A). Registers
+and clock together draw 39.9 mW (39.1 in release 1.0, whose tree drew 14.2 mW). The register split gives the
+reason:
 
 * 2,641 registers of revision A are free-running, and each draws 5 to 7 uW, whether its value changes or not.
   Gated registers draw 0.1 to 3.6 uW, by how often their gate opens. The largest free-running groups are the
@@ -123,8 +124,8 @@ point of revision B on random simulation, as in release 1.1, run 018). The cache
 and its flag) and a 32-bit comparator. Mutants (function runs on the changed RTL, and run 018): revision A 27 of 30
 and 18 of 20 in control logic, revision B 27 of 30 and 19 of 20. Every survivor is one that runs 007 and 010 give
 a reason for (A: 20, 21, 32, and 94 and 108 in control, which were 93 and 107 before the new logic moved the
-numbering; B: 12, 15, 21 and 94, which were 11, 15, 21 and 93); none sits in the changed logic. The bench is
-locked for this job, so no test was added.
+numbering; B: 12, 15, 21 and 94, which were 11, 15, 21 and 93); none sits in the changed logic. The testbench
+and its cases stay as locked for this release, so no test was added.
 
 Judged and left
 ^^^^^^^^^^^^^^^
