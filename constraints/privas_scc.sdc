@@ -9,8 +9,14 @@ if {$mode ni {func shift}} {
 }
 
 # Clocks
+# The grade's core period comes from CORE_PERIOD (7.52 ns at 133 MHz, 6.66 ns at 150 MHz), which make and each
+# level's sign-off configuration set. Scan shift runs at 25 MHz in both grades.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD must give the core clock's period in ns"
+}
+set function_period $::env(CORE_PERIOD)
 if {$mode eq "func"} {
-    set core_period 7.52
+    set core_period $function_period
 } else {
     set core_period 40.0
 }
@@ -100,8 +106,8 @@ foreach interface $interfaces {
 # Clock domain crossings
 # Configuration and status cross as held banks qualified by synchronized toggles. Bound every path between the two
 # clocks to one core period so a bank settles before its toggle is seen, and skip hold, which has no meaning there.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $function_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $function_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
@@ -111,5 +117,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # as for a crossing. Hold is skipped, since the synchronizers decide the release cycle.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $function_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -18,10 +18,12 @@ max = 67.14
 [[mode]]
 name = "func"
 sdc = ["constraints/privas_scc.sdc"]
+vars = { CORE_PERIOD = "7.52" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/privas_scc.sdc"]
+vars = { CORE_PERIOD = "7.52" }
 
 # The kit's extra DRC rules run on one core and take hours at this size; a release leaves them out as well
 [decks]

@@ -1,0 +1,109 @@
+# Privas-SCC revision B (palette mode) at 150 MHz, placed and routed on the 133 MHz grade's revision A floorplan
+include = ["signoff/privas_scc_150.limits.toml", "signoff/libraries.toml"]
+design = "design_revb_150.json"
+patience = 2
+
+[files]
+synth = "build/privas_scc_revb_150/synth/privas_scc.v"
+def = "build/privas_scc_revb_150/layout/final.def"
+gds = "build/privas_scc_revb_150/layout/final.gds"
+
+# The 133 MHz grade's revision A layout before placement: outline, pins, macros and grid
+# The grid stage is the start, because the supply pins come with the grid.
+[frozen]
+start = "build/privas_scc/layout/power_grid.def"
+keep = ["pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "both grades of both revisions keep the 133 MHz grade's revision A outline, pin positions and order, macro placement and power grid, and place and route their own netlist on them"
+
+# Utilization of the final cells over the core less the SRAMs, recorded. Revision B's ceilings of 55.0% for the
+# synthesized netlist and 58.5% for the placed cells hold before the clock tree, where make revb-layout judges them.
+[[goal]]
+figure = "final_utilization_pct"
+value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+
+# Power on revision B's own workload, the workload's frames with PALETTE_EN set
+[power]
+workload = "test=revb_workload"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/privas_scc.sdc"]
+vars = { CORE_PERIOD = "6.66" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/privas_scc.sdc"]
+vars = { CORE_PERIOD = "6.66" }
+
+# The kit's extra DRC rules run on one core and take hours at this size; a release leaves them out as well
+[decks]
+extra_rules = false
+
+# Every request is one whole tile of 48 beats, so the length port is constant; the frame-memory controller's
+# port keeps its width
+[[allow]]
+what = "constant_output"
+names = ["fm_req_len"]
+reason = "every frame-memory request is one tile of 48 beats"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after global placement and ordered by the clock tree once it is built; scan_out is tied low in the RTL"
+
+# Clock-domain crossings and asynchronous inputs
+# Reset pins: asserted asynchronously, they reach only the clear pins of the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.f1", "u_core_reset.f2", "u_core_reset.f3", "u_ring_reset.f1", "u_ring_reset.f2", "u_ring_reset.f3", "u_guard_reset.f1", "u_guard_reset.f2"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop synchronizer; the core and guard synchronizers also sample core_rst_n as data, so a core reset alone asserts on a core_clk edge"
+
+# Configuration publish toggle, ring_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.publish_toggle"]
+to = ["u_ring.u_publish_sync.sync_stage1"]
+gated_by = ["u_core_reset.f3"]
+reason = "toggle that announces a new configuration bank"
+
+# Configuration bank, ring_clk to core_clk, captured on an edge of the synchronized toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.publish_bank"]
+to = ["u_ring.core_config"]
+reason = "held at least two ring cycles (80 ns) after every toggle edge, which the assertion publish_bank_held in rtl/scc_ring.sv checks in every bench run; the core captures it within four core cycles (27 ns)"
+
+# Core copy flag, core_clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_present"]
+to = ["u_ring.u_present_sync.sync_stage1"]
+gated_by = ["u_ring_reset.f3"]
+reason = "level: while it is low the ring side publishes the bank again, and STATUS bit 1 reads it"
+
+# Status toggle, core_clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_status_toggle"]
+to = ["u_ring.u_status_sync.sync_stage1"]
+gated_by = ["u_ring_reset.f3"]
+reason = "toggle that announces a new status bank, flipped every 32 core cycles"
+
+# Status bank (frame counter and previous-frame bit), core_clk to ring_clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_bank"]
+to = ["u_ring.status_copy"]
+reason = "held 32 core cycles (213 ns) after every toggle edge, which the assertions status_bank_held in rtl/scc_ring.sv check in every bench run; the ring side captures it within four ring cycles (160 ns)"
+
+# Scan control in the functional mode
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_mode", "scan_en", "scan_in"]
+reason = "held at 0 by case analysis in the functional mode; timed against the shift clock in the shift mode"
