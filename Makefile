@@ -11,7 +11,14 @@ PLANNED_ENGINES := 3
 BUILD_ROOT := /var/cache/privas_build
 $(shell mkdir -p $(BUILD_ROOT) && { [ -e build ] || ln -s $(BUILD_ROOT) build; })
 
+# Levels: privas_scc and privas_scc_revb at 133 MHz, privas_scc_150 and privas_scc_revb_150 at 150 MHz
 RUN ?= $(if $(filter $(PLANNED_ENGINES),$(NUM_ENGINES)),privas_scc,privas_scc_engines$(NUM_ENGINES))
+LEVEL_CONFIG := $(or $(wildcard signoff/$(RUN).toml),signoff/privas_scc.toml)
+REVISION_B_LEVELS := privas_scc_revb privas_scc_revb_150
+
+# The grade's core period, which the constraints read, from the level's sign-off configuration
+export CORE_PERIOD := $(shell python3 scripts/level_period.py $(LEVEL_CONFIG))
+$(if $(CORE_PERIOD),,$(error no core period from $(LEVEL_CONFIG)))
 DESIGN_DIR := build/$(RUN)
 SYNTH_DIR := $(DESIGN_DIR)/synth
 LAYOUT_DIR := $(DESIGN_DIR)/layout
@@ -39,10 +46,11 @@ place: $(LAYOUT_DIR)/reports/placed_metrics.txt
 # Stamps
 # A stamp holds the sums of a stage's inputs and changes only with their content, so a stage runs again when
 # an input's content changes and not when only its date does.
+# Levels made side by side may check one stamp at once, so each writes its own new copy.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	 { sha256sum $(1) && echo "$(2)"; } > $$new || { rm -f $$new; exit 1; }; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Wall time of a stage, kept beside its log
@@ -54,7 +62,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(LIBERTY_FILES),engines $(NUM_ENGINES) threads $(THREADS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(LIBERTY_FILES),engines $(NUM_ENGINES) threads $(THREADS) period $(CORE_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(call timed,synthesis with $(NUM_ENGINES) engines,$(call synthesize,$(NUM_ENGINES),$(SYNTH_DIR)),$(SYNTH_DIR)/synth.log)
@@ -71,7 +79,7 @@ report_place_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC_FILES) flow/clock_pl
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: $($(1)_inputs) FORCE
-	$$(call stamp,flow/$(1).tcl $(LAYOUT_COMMON) $($(1)_inputs),threads $(THREADS))
+	$$(call stamp,flow/$(1).tcl $(LAYOUT_COMMON) $($(1)_inputs),threads $(THREADS) period $(CORE_PERIOD))
 
 $(2): $(LAYOUT_DIR)/$(1).stamp
 	$$(call timed,$(1),$$(call run_layout,$(1),$(LAYOUT_DIR)),$(LAYOUT_DIR)/$(1).log)
@@ -82,8 +90,9 @@ $(foreach stage,floorplan scan_swap power_grid global_place scan_stitch detail_p
 $(eval $(call layout_stage,report_place,$(LAYOUT_DIR)/reports/placed_metrics.txt))
 
 # Clock trees, routing and fill
-.PHONY: cts route eco finish gds clocks
+.PHONY: cts global-route route eco finish gds clocks
 cts: $(LAYOUT_DIR)/cts.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/final.odb
@@ -91,10 +100,11 @@ gds: $(LAYOUT_DIR)/final.gds
 clocks: $(LAYOUT_DIR)/reports/clock_report.txt
 
 cts_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC_FILES)
-route_inputs := $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
+global_route_inputs := $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
+route_inputs := $(LAYOUT_DIR)/global_route.odb $(SDC_FILES)
 eco_inputs := $(LAYOUT_DIR)/route.odb $(SDC_FILES)
 finish_inputs := $(LAYOUT_DIR)/eco.odb $(SDC_FILES)
-$(foreach stage,cts route eco,$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(stage).odb)))
+$(foreach stage,cts global_route route eco,$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(stage).odb)))
 $(eval $(call layout_stage,finish,$(LAYOUT_DIR)/final.odb))
 
 # GDS: the final DEF with the kit's cell and SRAM layouts, streamed by KLayout
@@ -134,12 +144,29 @@ equiv: $(LAYOUT_DIR)/detail_place.odb
 	$(call timed,equivalence of the plain netlist and the RTL,$(call prove_equivalence,$(EQUIV_DIR)/rtl.yaml),$(EQUIV_DIR)/rtl.log)
 	$(call timed,equivalence of the placed and the plain netlist,$(call prove_equivalence,$(EQUIV_DIR)/layout.yaml),$(EQUIV_DIR)/layout.log)
 
-# Early sign-off of the constraints on the placed design
-.PHONY: early
+# Early sign-off of the constraints on the placed design, of revision A at each grade
+.PHONY: early early-a150
 early: $(LAYOUT_DIR)/detail_place.odb
 	signoff run signoff/privas_scc.toml --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early
 
+early-a150: build/privas_scc_150/layout/detail_place.odb
+	signoff run signoff/privas_scc_150.toml --early $< --out build/signoff/early_150
+
 FORCE:
+
+# Worst path of each class on the layout of stage PATH_STAGE (detail_place unless given), in the layout folder $(1)
+# with the core period $(2)
+PATH_STAGE ?= detail_place
+define path_classes
+	@mkdir -p $(1)/reports
+	$(call timed,path classes of $(1)/$(PATH_STAGE),env DESIGN_DIR=$(1) THREADS=$(THREADS) CORE_PERIOD=$(2) \
+		DEF_FILE=$(1)/$(PATH_STAGE).def REPORT_FILE=$(1)/reports/path_classes_$(PATH_STAGE).txt \
+		openroad -exit -no_splash -threads $(THREADS) scripts/path_classes.tcl > $(1)/path_classes.log 2>&1,$(1)/path_classes.log)
+endef
+
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb scripts/path_classes.tcl
+	$(call path_classes,$(LAYOUT_DIR),$(CORE_PERIOD))
 
 # Floorplan and scan targets on the placed design
 .PHONY: check-floorplan
@@ -154,7 +181,7 @@ function:
 
 # Landing test
 .PHONY: ci
-ci: function function-revb place equiv early check-floorplan
+ci: function function-revb place equiv early check-floorplan a150-place early-a150
 
 # Scan flush and four-state reset of a netlist, the final one unless NETLIST is given on the command line
 SIM_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(LAYOUT_DIR)/final.v)
@@ -192,18 +219,26 @@ reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	$(call netlist_check,reset_x_tb,$(RESET_X_DIR),RESET)
 
-# Revision B held to revision A's layout
+# Levels held to revision A's layout
 include scripts/compare.mk
 include scripts/library.mk
 
-# Sign-off of both revisions from the sources to GDS, with the project's own checks, the comparison of the two
-# layouts and the hand-off views of each
-.PHONY: signoff signoff-reva
-signoff: signoff-reva
-	$(MAKE) signoff-revb
+# Sign-off of both revisions at both grades from the sources to GDS, with the project's own checks, the comparison
+# of the layouts and the hand-off views of each
+# Revision A's grid stage and revision B's sources come first. The four levels are then made side by side, each
+# with THREADS threads.
+LEVELS := privas_scc privas_scc_revb privas_scc_150 privas_scc_revb_150
+LEVEL_SIGNOFFS := signoff-reva signoff-revb signoff-a150 signoff-b150
+
+.PHONY: signoff signoff-reva $(addprefix views-,$(LEVELS))
+signoff:
+	$(MAKE) $(LAYOUT_DIR)/power_grid.odb revb-src
+	$(MAKE) -j4 $(LEVEL_SIGNOFFS)
 	$(MAKE) compare
-	$(MAKE) views check-model RUN=privas_scc
-	$(MAKE) views check-model RUN=privas_scc_revb
+	$(MAKE) -j4 $(addprefix views-,$(LEVELS))
+
+$(addprefix views-,$(LEVELS)): views-%:
+	$(MAKE) views check-model RUN=$*
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
@@ -216,7 +251,7 @@ signoff-reva: gds clocks check-floorplan equiv
 # check with --out build/signoff/NAME)
 .PHONY: power-breakdown
 power-breakdown: scripts/power_breakdown.py
-	@for run in privas_scc privas_scc_revb; do \
+	@for run in $(LEVELS); do \
 	   test -f build/signoff/$$run/power/instances.tsv || { echo "no sign-off power table of $$run"; exit 1; }; \
 	   python3 scripts/power_breakdown.py build/signoff/$$run --out build/signoff/$$run/power_breakdown.txt \
 	     > /dev/null || exit 1; \
@@ -242,5 +277,5 @@ picture: $(LAYOUT_DIR)/final.gds scripts/layout_picture.py scripts/density_pictu
 # Hand-off views
 include views.mk
 
-# Revision B layout
-include eco/revb_layout.mk
+# Levels on revision A's floorplan
+include eco/levels.mk

@@ -1,5 +1,5 @@
 # Revision B (palette mode): the frozen RTL and testbench, copied and patched under build/, then synthesized
-# with revision A's rules when RUN is privas_scc_revb
+# with revision A's rules when RUN is one of revision B's levels
 
 REVB_RUN := privas_scc_revb
 REVB_SRC := build/$(REVB_RUN)/src
@@ -42,7 +42,7 @@ $(REVB_SRC)/patched: $(REVB_SRC)/inputs.stamp
 	touch $@
 
 # Synthesis of the patched copy, with the same script, settings and stamps as revision A
-ifeq ($(RUN),$(REVB_RUN))
+ifneq ($(filter $(REVISION_B_LEVELS),$(RUN)),)
 RTL_FILES := $(REVB_RTL_FILES)
 $(SYNTH_DIR)/inputs.stamp: $(REVB_SRC)/patched
 endif

@@ -95,7 +95,7 @@ foreach pin $loop_pins {
     set loop_arrival [expr {max($loop_arrival, [get_property $pin arrival_max])}]
 }
 metric choice_loop_arrival_ns [format %.3f $loop_arrival]
-metric choice_loop_share_pct [format %.1f [expr {100 * $loop_arrival / 7.52}]]
+metric choice_loop_share_pct [format %.1f [expr {100 * $loop_arrival / [get_property [get_clocks core_clk] period]}]]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.rpt
 

@@ -1,9 +1,13 @@
-# Revision B against revision A's floorplan, outline, pins, macros and grid
+# The 133 MHz grade's revision B and both revisions of the 150 MHz grade against the 133 MHz grade's revision A:
+# outline, rows, pins, SRAM places and grid
 
-REVISION_A_DEF ?= build/privas_scc/layout/final.def
-REVISION_B_DEF ?= build/privas_scc_revb/layout/final.def
+REFERENCE_DEF ?= build/privas_scc/layout/final.def
+COMPARED_LEVELS := privas_scc_revb privas_scc_150 privas_scc_revb_150
 
-# Both DEFs are taken as they stand, so a caller such as signoff must build both revisions first.
-.PHONY: compare
-compare:
-	python3 scripts/compare_layouts.py $(REVISION_A_DEF) $(REVISION_B_DEF)
+# The DEFs are taken as they stand, so a caller such as signoff must build every level first.
+.PHONY: compare $(addprefix compare-,$(COMPARED_LEVELS))
+compare: $(addprefix compare-,$(COMPARED_LEVELS))
+
+$(addprefix compare-,$(COMPARED_LEVELS)): compare-%:
+	@echo "$* against privas_scc"
+	python3 scripts/compare_layouts.py $(REFERENCE_DEF) build/$*/layout/final.def

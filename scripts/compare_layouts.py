@@ -485,9 +485,9 @@ def compare_counted(reference, candidate, describe):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare revision B's final DEF with revision A's.")
-    parser.add_argument("reference", help="revision A's final DEF")
-    parser.add_argument("candidate", help="revision B's final DEF")
+    parser = argparse.ArgumentParser(description="Compare a level's final DEF with the reference revision A's.")
+    parser.add_argument("reference", help="the reference revision A's final DEF")
+    parser.add_argument("candidate", help="the compared level's final DEF")
     parser.add_argument("--lines", type=int, default=10, help="differences printed per class")
     parser.add_argument("--macro-masters", default=r"^RM_IHPSG13_", help="pattern of the SRAM masters")
     try:
