@@ -247,6 +247,20 @@ signoff-reva: gds clocks check-floorplan equiv
 	$(MAKE) reset-x
 	signoff run signoff/privas_scc.toml -j $(THREADS) --out build/signoff/privas_scc $(SIGNOFF_ARGS)
 
+# The kit's extra DRC rules on a level's final layout
+# A release of this size leaves them out, so a copy of the level's configuration with them on is written under
+# build/ and only its drc check runs, on one core, each level into a folder of its own.
+.PHONY: extra-rules $(addprefix extra-rules-,$(LEVELS))
+extra-rules: $(addprefix extra-rules-,$(LEVELS))
+
+$(addprefix extra-rules-,$(LEVELS)): extra-rules-%:
+	@mkdir -p build/extra_rules
+	@grep -qx 'extra_rules = false' signoff/$*.toml || { echo "signoff/$*.toml has no line extra_rules = false"; exit 1; }
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > build/extra_rules/$*.toml
+	signoff run build/extra_rules/$*.toml --only drc -j 1 --out build/signoff/extra_rules_$* \
+		> build/extra_rules/$*.log 2>&1 || { tail -n 20 build/extra_rules/$*.log; exit 1; }
+	@tail -n 3 build/extra_rules/$*.log
+
 # Workload power by kind and unit from each revision's sign-off run (after make signoff, or a run of the power
 # check with --out build/signoff/NAME)
 .PHONY: power-breakdown
