@@ -172,6 +172,13 @@ set streets [list \
     [list [expr {$cache_east + $macro_halo}] $entropy_top [expr {$bank4_west - $macro_halo}] $upper_bottom] \
     [list [expr {$bank3_east + $macro_halo}] $upper_bottom [expr {$bank4_west - $macro_halo}] $street_top] \
     [list [expr {$bank4_east + $macro_halo}] $entropy_top [expr {$bank5_west - $macro_halo}] $street_top]]
+
+# The east edge column beside the middle rows carries the north-south wires between the emitter and the
+# builder's tables on the outside of the SRAMs, so it is kept as sparse as the streets.
+lassign [macro_box bank7] - - bank7_east -
+lassign [macro_box bank5] - - bank5_east -
+set core_east [expr {[[[ord::get_db_block] getCoreArea] xMax] / 1000.0}]
+lappend streets [list [expr {max($bank7_east, $bank5_east) + $macro_halo}] $entropy_top $core_east $street_top]
 foreach box $streets {
     create_blockage -region $box -max_density $street_density
 }

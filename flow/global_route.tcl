@@ -91,16 +91,18 @@ foreach name {Metal3 Metal5} {
 close $band_file
 
 # Repair on global routes
-# Setup and hold are repaired again on routed estimates, and the moved cells are routed incrementally.
+# Setup and hold are repaired again on routed estimates.
 set hold_margin 0.05
 estimate_parasitics -global_routing
 report_corners "global route"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# The whole design is routed again after the repair. Routed incrementally, the nets of the moved and added cells
+# went round the crowded gcells and doubled the edges over capacity.
+global_route -congestion_report_file $reports/congestion.rpt
 set overflow_edges [count_markers $reports/congestion.rpt]
 estimate_parasitics -global_routing
 report_corners "global route after repair"
