@@ -107,8 +107,8 @@ Units
        serves all engines in turn.
      - 3,000
    * - ``scc_engine`` (x ``NUM_ENGINES``)
-     - One backward 2-D offset for the tile, current and next reference segments (768 flops), one
-       registered hit bit per pixel.
+     - One backward 2-D offset for the tile, current and next reference segments (768 flops), the
+       reference pixel selected a stage before its compare, one registered hit bit per pixel.
      - 2,000 each
    * - ``scc_tokenizer``
      - The per-pixel choice, token write, two histogram sets, hand-off to the builder.
