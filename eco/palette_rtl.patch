@@ -474,7 +474,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
    logic [ENTRIES-1:0][2:0]   table_len;
    logic [ENTRIES-1:0][6:0]   table_code;
    logic                      table_bit;
-@@ -128,6 +134,8 @@
+@@ -130,6 +136,8 @@
    logic [2:0]                a_kind;
    logic [7:0]                a_index;
    logic [2:0][7:0]           a_residual;
@@ -483,7 +483,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
    logic [2:0][3:0]           a_class;
    logic [2:0][7:0]           a_extra;
    logic [2:0][3:0]           source_class;
-@@ -202,6 +210,7 @@
+@@ -204,6 +212,7 @@
  
    // Header of the tile in the tables
    logic [HEADER_BITS-1:0]    coded_header;
@@ -491,7 +491,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
    logic [63:0]               frame_word;
  
    always_comb begin
-@@ -215,16 +224,28 @@
+@@ -217,16 +226,28 @@
            coded_header[HEADER_BITS-19-14*engine -: 14] = {2'b10, table_dx[engine], table_dy[engine]};
        end
      end
@@ -526,7 +526,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
  
    // Table swap
    // The next tile's tables replace the current ones in the cycle that looks up the current tile's last token,
-@@ -241,7 +262,7 @@
+@@ -243,7 +264,7 @@
        if (build_ready) begin
          table_bit <= !table_bit;
          table_remaining <= 9'd256;
@@ -535,7 +535,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
        end else begin
          if (a_to_b)
            table_remaining <= table_remaining - 9'd1;
-@@ -260,12 +281,14 @@
+@@ -262,12 +283,14 @@
        table_width <= build_tile.width;
        table_height <= build_tile.height;
        table_prev_valid <= build_tile.prev_valid;
@@ -550,7 +550,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
        table_len <= build_len;
        table_code <= build_code;
      end
-@@ -330,7 +353,8 @@
+@@ -332,7 +355,8 @@
    // Reads are issued against free queue slots, so every token in flight has a place when stage A stalls.
    assign incoming_valid = meta_valid[2];
    assign incoming = '{first: meta_first[2], last: meta_last[2], tile_bit: meta_bit[2], kind: rd_data[47:45],
@@ -559,8 +559,8 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
 +                      color: rd_data[11:8]};
  
    assign source_valid = (token_count != '0) || incoming_valid;
-   assign source = (token_count != '0) ? token_queue[token_read] : incoming;
-@@ -397,6 +421,8 @@
+   assign token_pop = a_take && (token_count != '0);
+@@ -423,6 +447,8 @@
        a_index <= source.index;
        for (int channel = 0; channel < 3; channel++)
          a_residual[channel] <= source.residual[2 - channel];
@@ -569,7 +569,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
        a_class <= source_class;
        a_extra <= source_extra;
      end
-@@ -421,7 +447,16 @@
+@@ -447,7 +473,16 @@
      head_len = '0;
      piece = '0;
      piece_len = '0;
@@ -587,7 +587,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
        head = 15'(table_code[a_kind]);
        head_len = 4'(table_len[a_kind]);
        if (a_kind == 3'd1) begin
-@@ -494,13 +529,24 @@
+@@ -520,13 +555,24 @@
    end
  
    // Packer, first stage: bit position of the field
@@ -614,7 +614,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
  
    always_comb begin
      push0 = 1'b0;
-@@ -562,7 +608,8 @@
+@@ -588,7 +634,8 @@
  
    // Stream port
    assign load_output = !cs_valid || cs_ready;
@@ -624,7 +624,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
    assign header_frame_word = table_first && (header_index == 2'd0);
    assign word_pop = load_output && (word_count != '0)
                      && (!word_head.marker || header_index == header_count - 2'd1);
-@@ -572,9 +619,13 @@
+@@ -598,9 +645,13 @@
      part = int'(header_index) - int'(table_first);
      header_word = frame_word;
      for (int word = 0; word < HEADER_WORDS; word++) begin

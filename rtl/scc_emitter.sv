@@ -111,6 +111,8 @@ module scc_emitter
   logic                      incoming_valid;
   token_t                    source;
   logic                      source_valid;
+  logic                      head_valid;
+  logic [2:0][7:0]           head_residual;
   logic                      token_push;
   logic                      token_pop;
 
@@ -333,9 +335,14 @@ module scc_emitter
                       index: rd_data[44:37], residual: rd_data[36:13]};
 
   assign source_valid = (token_count != '0) || incoming_valid;
-  assign source = (token_count != '0) ? token_queue[token_read] : incoming;
   assign token_pop = a_take && (token_count != '0);
   assign token_push = incoming_valid && !(a_take && token_count == '0);
+
+  // A queued token's residual is taken from the head registers, which hold the bytes of the read slot.
+  always_comb begin
+    source = (token_count != '0) ? token_queue[token_read] : incoming;
+    source.residual = head_valid ? head_residual : incoming.residual;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -354,6 +361,25 @@ module scc_emitter
   always_ff @(posedge clk) begin
     if (token_push)
       token_queue[token_write] <= incoming;
+  end
+
+  // Head of the queue
+  // The residual at the read position, and whether the queue holds one, are selected a cycle early, so that
+  // the class and extra bits of a token start from registers and not from the queue's pointers. Both follow
+  // the queue's own push and pop: head_valid is token_count != 0, and head_residual loads whenever the head
+  // changes, with a push that lands at the head or a pop that leaves an older token there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else
+      head_valid <= (token_count + 3'(token_push) - 3'(token_pop)) != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_push && token_count == 3'(token_pop))
+      head_residual <= incoming.residual;
+    else if (token_pop && token_count != 3'd1)
+      head_residual <= token_queue[token_read + 2'd1].residual;
   end
 
   // Residual class and extra bits
