@@ -141,7 +141,7 @@ Frame memory (core_clk)
      - out
      - 1
      - 0
-     - the encoder takes the beat
+     - the encoder takes the beat. Driven straight from a register.
    * - ``fm_rsp_data``
      - in
      - 128
@@ -995,6 +995,16 @@ otherwise free. At most four requests are outstanding, counting one that waits f
 ``fm_req_ready``. Responses must come back in request order. While a request waits for
 ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay stable.
 
+``fm_rsp_valid`` and ``fm_rsp_data`` go straight into registers at the pins, which form a two-entry
+buffer in the frame-memory guard, and the window takes the beats from there. A beat taken at edge n
+reaches the window at edge n + 1 at the earliest, so the refill sees the controller's read latency
+plus one cycle. The register behind ``fm_rsp_ready`` is set at each edge for the cycle that follows.
+It is high only if the buffer has room for a beat taken at that edge and another taken at the end of
+the cycle, with no beat leaving for the window in between. While the window takes a beat in every
+cycle, ``fm_rsp_ready`` stays high and the port moves one beat a cycle. After the window has held a
+beat back, ``fm_rsp_ready`` can fall for one cycle while a beat is offered, and the beat then waits
+as usual. ``fm_rsp_ready`` can also be high while nothing is owed, and no beat moves then.
+
 The frame-memory guard tracks the response beats still owed and any request still waiting for
 ready. It is reset only while both resets are low, and it keeps the port consistent across a core
 reset alone as described under Resets.
@@ -1013,8 +1023,8 @@ Core reset alone
 and the ``pix_`` and ``cs_`` ports after edge 3, so apart from a request that was already waiting no
 transfer takes place on these ports at edge 4 or later until the reset has ended. Transfers before
 then complete normally and are counted. On release, with edge 1 the first edge at which
-``core_rst_n`` is high, the frame-memory guard opens after edge 2 and the rest of the core after
-edge 3. A core reset alone:
+``core_rst_n`` is high, the frame-memory guard and the rest of the core open after edge 3. A core
+reset alone:
 
 * empties the pipeline and loses the tiles in flight, so the packet being sent is cut off without
   its ``cs_last``,
@@ -1027,7 +1037,9 @@ edge 3. A core reset alone:
 * keeps ``fm_req_valid`` high for a request that was waiting when the reset came, until the
   controller takes it, and raises no new request while the core is in reset,
 * holds ``fm_rsp_ready`` low while the core is in reset. Once the reset ends, it takes and drops
-  exactly the beats still owed, with ``fm_rsp_ready`` high. New requests wait until nothing is owed.
+  exactly the beats still owed, with ``fm_rsp_ready`` high. Beats taken before the port closed that
+  are still in the guard's buffer are dropped as well and never reach the window. New requests wait
+  until nothing is owed.
 
 Ring reset alone
 ----------------
@@ -1060,8 +1072,8 @@ directly. It changes three things:
   while both are low, in each case asynchronously for both assertion and release.
 * Every clock gate of the RTL is held open, so the registers behind it load at every ``core_clk``
   edge. These are the pixel history and the frame snapshot of the ingest, the refill gather registers
-  of the window, the first row of the rotator, the segments of the engines, and the tile descriptors
-  and histograms of the tokenizer.
+  of the window, the response buffer of the frame-memory guard, the first row of the rotator, the
+  segments of the engines, and the tile descriptors and histograms of the tokenizer.
 * ``scan_en`` high shifts the scan chains, which the layout flow stitches through every register. It
   also opens the clock gates that synthesis adds for load enables. With ``scan_en`` low those gates
   work as in the functional mode and every register takes its functional input.
@@ -1084,9 +1096,9 @@ timing below. Edge 1 is the first edge of the domain's clock at which its reset 
      - ``fm_rsp_ready`` closes after edge 2 of the reset, ``pix_ready`` and ``cs_valid`` after edge 3
      - all three fall at once
    * - ``core_rst_n`` rises
-     - the guard opens after edge 2 and the rest of the core after edge 3
-     - the core leaves reset at once. The guard takes beats owed from before the reset from edge 1
-       on. With nothing owed, ``fm_rsp_ready`` stays low up to and including edge 1.
+     - the guard and the rest of the core open after edge 3
+     - the core leaves reset at once. The guard raises ``fm_rsp_ready`` at edge 1, so it stays low
+       up to and including edge 1, and takes beats owed from before the reset from edge 2 on.
    * - ``ring_rst_n`` rises
      - the ring logic leaves reset at edge 3, raises ``ring_in_ready`` at edge 4 and publishes its
        defaults at edge 4, and the first byte can be taken at edge 5
@@ -1164,7 +1176,7 @@ the order is not specified and the stream is the same either way.
    * - ring byte in the first cycle after a ring reset in test mode
      - not taken at edge 1, because ``ring_in_ready`` rises only with it. It is taken at edge 2.
    * - response beat in the first cycle after a core reset in test mode
-     - taken at edge 1 and dropped when it is owed from before the reset. A controller that owes
-       nothing offers none, and ``fm_rsp_ready`` stays low up to and including edge 1.
+     - not taken at edge 1, because ``fm_rsp_ready`` rises only with it. It is taken at edge 2 and
+       dropped when it is owed from before the reset. A controller that owes nothing offers none.
    * - pass-through word in any cycle around a reset
      - passed on two cycles later, unaffected by either reset
