@@ -559,10 +559,10 @@ module scc_window
     end
   end
 
-  // The data registers load whenever a beat could arrive, so the late response valid drives only the counters
-  assign gather_load[0] = rsp_ready && (gather_beat == 2'd0);
-  assign gather_load[1] = rsp_ready && (gather_beat == 2'd1);
-  assign pending_load = rsp_ready && (gather_beat == 2'd2);
+  // Data registers load only with a beat taken
+  assign gather_load[0] = beat_accept && (gather_beat == 2'd0);
+  assign gather_load[1] = beat_accept && (gather_beat == 2'd1);
+  assign pending_load = row_complete;
 
   scc_clock_gate u_gate_gather_first (
     .clk      (clk),
