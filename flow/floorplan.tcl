@@ -183,6 +183,14 @@ foreach box $streets {
     create_blockage -region $box -max_density $street_density
 }
 
+# Beside the cache
+# The cache is wider than a bank and centred on its column, which leaves a channel of about 40 um to the west
+# edge. The north-south wires of the west side crowd into it, so it holds no cells.
+lassign [macro_box cache] cache_west cache_south - cache_north
+set core_west [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+create_blockage -region [list $core_west [expr {$cache_south - $pin_edge_halo}] [expr {$cache_west - $macro_halo}] \
+    [expr {$cache_north + $macro_halo}]]
+
 # Pins by interface
 proc ports {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
