@@ -150,7 +150,7 @@ early: $(LAYOUT_DIR)/detail_place.odb
 	signoff run signoff/privas_scc.toml --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early
 
 early-a150: build/privas_scc_150/layout/detail_place.odb
-	signoff run signoff/privas_scc_150.toml --early $< --out build/signoff/early_150
+	signoff run signoff/privas_scc_150.toml --early $(<:.odb=.def) --out build/signoff/early_150
 
 FORCE:
 
