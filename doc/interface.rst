@@ -995,15 +995,15 @@ otherwise free. At most four requests are outstanding, counting one that waits f
 ``fm_req_ready``. Responses must come back in request order. While a request waits for
 ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay stable.
 
-``fm_rsp_valid`` and ``fm_rsp_data`` go straight into registers at the pins, which form a two-entry
-buffer in the frame-memory guard, and the window takes the beats from there. A beat taken at edge n
-reaches the window at edge n + 1 at the earliest, so the refill sees the controller's read latency
-plus one cycle. The register behind ``fm_rsp_ready`` is set at each edge for the cycle that follows.
-It is high only if the buffer has room for a beat taken at that edge and another taken at the end of
-the cycle, with no beat leaving for the window in between. While the window takes a beat in every
-cycle, ``fm_rsp_ready`` stays high and the port moves one beat a cycle. After the window has held a
-beat back, ``fm_rsp_ready`` can fall for one cycle while a beat is offered, and the beat then waits
-as usual. ``fm_rsp_ready`` can also be high while nothing is owed, and no beat moves then.
+``fm_rsp_data`` goes straight into the window's refill registers, which load at the edge that takes
+the beat, and ``fm_rsp_valid`` goes straight into a register and the load enables of those registers.
+A beat taken at edge n is written into the window's banks at edge n + 1 at the earliest.
+``fm_rsp_ready`` is driven by a register that the encoder sets at each edge for the cycle that
+follows, so a beat offered while it is high is always taken. The window lowers it for a cycle where
+the third beat of a tile row could be taken at the end of that cycle while the row before still
+waits for its bank write. This happens only while engine reads and the current-tile write keep the
+banks busy, and otherwise the port moves one beat a cycle. ``fm_rsp_ready`` can also be high while
+nothing is owed, and no beat moves then.
 
 The frame-memory guard tracks the response beats still owed and any request still waiting for
 ready. It is reset only while both resets are low, and it keeps the port consistent across a core
@@ -1037,9 +1037,9 @@ reset alone:
 * keeps ``fm_req_valid`` high for a request that was waiting when the reset came, until the
   controller takes it, and raises no new request while the core is in reset,
 * holds ``fm_rsp_ready`` low while the core is in reset. Once the reset ends, it takes and drops
-  exactly the beats still owed, with ``fm_rsp_ready`` high. Beats taken before the port closed that
-  are still in the guard's buffer are dropped as well and never reach the window. New requests wait
-  until nothing is owed.
+  exactly the beats still owed, with ``fm_rsp_ready`` high, and none of them reaches the window.
+  Beats taken before the port closed are lost with the window's contents. New requests wait until
+  nothing is owed.
 
 Ring reset alone
 ----------------
@@ -1072,8 +1072,8 @@ directly. It changes three things:
   while both are low, in each case asynchronously for both assertion and release.
 * Every clock gate of the RTL is held open, so the registers behind it load at every ``core_clk``
   edge. These are the pixel history and the frame snapshot of the ingest, the refill gather registers
-  of the window, the response buffer of the frame-memory guard, the first row of the rotator, the
-  segments of the engines, and the tile descriptors and histograms of the tokenizer.
+  of the window, the first row of the rotator, the segments of the engines, and the tile descriptors
+  and histograms of the tokenizer.
 * ``scan_en`` high shifts the scan chains, which the layout flow stitches through every register. It
   also opens the clock gates that synthesis adds for load enables. With ``scan_en`` low those gates
   work as in the functional mode and every register takes its functional input.

@@ -114,9 +114,9 @@ Units
      - The per-pixel choice, token write, two histogram sets, hand-off to the builder.
      - 3,500
    * - ``scc_fm_guard``
-     - Frame-memory port guard that keeps the port consistent across a core reset. Its two response
-       registers at the pins form a skid buffer in front of the window, so ``fm_rsp_ready`` comes
-       from a flop.
+     - Frame-memory port guard that keeps the port consistent across a core reset. It registers
+       ``fm_rsp_valid`` at the pin and drives ``fm_rsp_ready`` from a flop that the window's gearbox
+       sets a cycle ahead.
      - in the window's count
    * - ``scc_builder``
      - Four length-limited canonical codes per tile, coded size, coded or raw choice.
@@ -317,17 +317,21 @@ accept refill faster than that, and with 5 engines they accept slightly less (on
 3.2 cycles).
 
 A new column is three tiles, 48 rows or 144 beats. Its fill time is therefore 144 cycles plus the
-read latency L with 3 or 4 engines, and 154 cycles plus L with 5 engines. L is the controller's
-latency plus one cycle, because the guard registers every beat at the pins before the window takes
-it. The column for tile n+1 is requested when tile n starts. The engines load the row-0 segments of
-tile n+1 during row 15 of tile n, from cycle 240 on. In the worst case an engine with dy = -16 needs
-row 0 of the southern tile of the new column at once. With the column fetched north to south, that
-row is the 33rd, complete after 99 beats (106 cycles with 5 engines). A read latency up to about 140
-cycles (130 with 5 engines) is therefore absorbed without a stall, which leaves a wide margin over
-the 20 to 60 cycles expected of the DRAM controller. After a pause in frame memory, refill catches
-up at the full port rate, because the column uses only 144 of the 256 beats of a tile time (56%). At
-most four tile requests are outstanding, and a column is requested only once every earlier request
-for its slots has been written.
+read latency L with 3 or 4 engines, and 154 cycles plus L with 5 engines. A beat loads into the
+gearbox at the edge that takes it at the port, so L is the controller's latency. ``fm_rsp_ready``
+comes from a flop that the gearbox sets a cycle ahead, low where the third beat of a row could come
+before the row ahead of it has had its bank write. While the controller offers a beat in every
+cycle, the port takes the same beats as with a ready decided in the cycle itself. After a cycle
+without a beat it can hold one back for a cycle, and only while the banks are busy. The column for
+tile n+1 is requested when tile n starts. The engines load the row-0 segments of tile n+1 during
+row 15 of tile n, from cycle 240 on. In the worst case an engine with dy = -16 needs row 0 of the
+southern tile of the new column at once. With the column fetched north to south, that row is the
+33rd, complete after 99 beats (106 cycles with 5 engines). A read latency up to about 140 cycles
+(130 with 5 engines) is therefore absorbed without a stall, which leaves a wide margin over the
+20 to 60 cycles expected of the DRAM controller. After a pause in frame memory, refill catches up at
+the full port rate, because the column uses only 144 of the 256 beats of a tile time (56%). At most
+four tile requests are outstanding, and a column is requested only once every earlier request for
+its slots has been written.
 
 Memories
 ========
@@ -395,12 +399,11 @@ the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
 The core clock tree meets the kit's fanout limit of 8 and has one early branch for the 12 SRAM clock
 pins. Wide registers that load only now and then are clocked through ``scc_clock_gate`` (an
 ``sg13g2_slgcp_1`` inside): the engines' segments, the pixel history and frame snapshot, the
-histogram sets and tile descriptors, the rotator's held row, the refill rows and the guard's two
-response registers. With three engines that makes 18 gates. The register tree is built to a skew of
-2% of the period, the bound that the clock report holds every register to around the mean. The ring
-clock tree is small and stays in the south streets. Insertion delay and skew at the registers, and
-the SRAM clock arrival against the registers' mean, are measured at the clock tree stage and
-recorded in runs/.
+histogram sets and tile descriptors, the rotator's held row and the refill rows. With three engines
+that makes 16 gates. The register tree is built to a skew of 2% of the period, the bound that the
+clock report holds every register to around the mean. The ring clock tree is small and stays in the
+south streets. Insertion delay and skew at the registers, and the SRAM clock arrival against the
+registers' mean, are measured at the clock tree stage and recorded in runs/.
 
 Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. The ring reset is
 asserted asynchronously and released through two flops on ``ring_clk``. The core reset is sampled on

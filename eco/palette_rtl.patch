@@ -13,10 +13,10 @@ diff -ruN a/rtl/privas_scc.sv b/rtl/privas_scc.sv
 +  logic [3:0]                 palette_entry;
 +
    // Window to guard
-   logic         window_req_valid;
-   logic         window_req_ready;
-@@ -144,26 +151,30 @@
-   logic [127:0] window_rsp_data;
+   logic        window_req_valid;
+   logic        window_req_ready;
+@@ -145,26 +152,30 @@
+   logic        window_rsp_ready_next;
  
    // Tokens, builder and emitter
 -  logic          tok_we;
@@ -66,7 +66,7 @@ diff -ruN a/rtl/privas_scc.sv b/rtl/privas_scc.sv
  
    // Reset synchronizers
    scc_reset_sync u_core_reset (
-@@ -338,7 +349,20 @@
+@@ -341,7 +352,20 @@
      );
    end
  
@@ -88,7 +88,7 @@ diff -ruN a/rtl/privas_scc.sv b/rtl/privas_scc.sv
    scc_tokenizer #(
      .NUM_ENGINES(NUM_ENGINES)
    ) u_tokenizer (
-@@ -356,7 +380,11 @@
+@@ -359,7 +383,11 @@
      .engine_hit     (engine_hit),
      .cache_hit      (cache_hit),
      .cache_index    (cache_index),
@@ -101,7 +101,7 @@ diff -ruN a/rtl/privas_scc.sv b/rtl/privas_scc.sv
      .tok_we         (tok_we),
      .tok_buffer     (tok_buffer),
      .tok_addr       (tok_addr),
-@@ -366,7 +394,10 @@
+@@ -369,7 +397,10 @@
      .tile_valid     (tile_valid),
      .tile_ready     (tile_ready),
      .tile           (tile),
@@ -113,7 +113,7 @@ diff -ruN a/rtl/privas_scc.sv b/rtl/privas_scc.sv
    );
  
    scc_fm_guard u_fm_guard (
-@@ -402,19 +433,25 @@
+@@ -404,19 +435,25 @@
      .rd_data  (rd_data)
    );
  
@@ -152,7 +152,7 @@ diff -ruN a/rtl/privas_scc.sv b/rtl/privas_scc.sv
    );
  
    scc_emitter #(
-@@ -426,6 +463,7 @@
+@@ -428,6 +465,7 @@
      .build_ready   (build_ready),
      .build_tile    (build_tile),
      .build_coded   (build_coded),

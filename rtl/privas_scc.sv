@@ -136,12 +136,13 @@ module privas_scc
   logic [NUM_ENGINES-1:0] engine_hit;
 
   // Window to guard
-  logic         window_req_valid;
-  logic         window_req_ready;
-  logic [27:0]  window_req_addr;
-  logic         window_rsp_valid;
-  logic         window_rsp_ready;
-  logic [127:0] window_rsp_data;
+  logic        window_req_valid;
+  logic        window_req_ready;
+  logic [27:0] window_req_addr;
+  logic        window_rsp_open;
+  logic        window_rsp_valid;
+  logic        window_rsp_arrived;
+  logic        window_rsp_ready_next;
 
   // Tokens, builder and emitter
   logic          tok_we;
@@ -296,9 +297,11 @@ module privas_scc
     .req_valid     (window_req_valid),
     .req_ready     (window_req_ready),
     .req_addr      (window_req_addr),
+    .rsp_open      (window_rsp_open),
     .rsp_valid     (window_rsp_valid),
-    .rsp_ready     (window_rsp_ready),
-    .rsp_data      (window_rsp_data)
+    .rsp_arrived   (window_rsp_arrived),
+    .rsp_ready_next(window_rsp_ready_next),
+    .rsp_data      (fm_rsp_data)
   );
 
   scc_rotator u_rotator (
@@ -370,23 +373,22 @@ module privas_scc
   );
 
   scc_fm_guard u_fm_guard (
-    .clk         (core_clk),
-    .rst_n       (guard_rst_early_n),
-    .core_open   (core_open),
-    .scan_mode   (scan_mode),
-    .req_valid   (window_req_valid),
-    .req_ready   (window_req_ready),
-    .req_addr    (window_req_addr),
-    .rsp_valid   (window_rsp_valid),
-    .rsp_ready   (window_rsp_ready),
-    .rsp_data    (window_rsp_data),
-    .fm_req_valid(fm_req_valid),
-    .fm_req_ready(fm_req_ready),
-    .fm_req_addr (fm_req_addr),
-    .fm_req_len  (fm_req_len),
-    .fm_rsp_valid(fm_rsp_valid),
-    .fm_rsp_ready(fm_rsp_ready),
-    .fm_rsp_data (fm_rsp_data)
+    .clk           (core_clk),
+    .rst_n         (guard_rst_early_n),
+    .core_open     (core_open),
+    .req_valid     (window_req_valid),
+    .req_ready     (window_req_ready),
+    .req_addr      (window_req_addr),
+    .rsp_open      (window_rsp_open),
+    .rsp_valid     (window_rsp_valid),
+    .rsp_arrived   (window_rsp_arrived),
+    .rsp_ready_next(window_rsp_ready_next),
+    .fm_req_valid  (fm_req_valid),
+    .fm_req_ready  (fm_req_ready),
+    .fm_req_addr   (fm_req_addr),
+    .fm_req_len    (fm_req_len),
+    .fm_rsp_valid  (fm_rsp_valid),
+    .fm_rsp_ready  (fm_rsp_ready)
   );
 
   // Token buffers, table builder and emitter

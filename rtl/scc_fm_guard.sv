@@ -1,33 +1,32 @@
 // Frame-memory port guard, reset only when both domains are in reset.
-// It holds the request register and counts the response beats still owed at the port. Response beats load from the
-// pins into a two-entry skid buffer that feeds the window, and fm_rsp_ready comes straight from a flop that is high
-// only while the two entries can hold every beat that may still arrive. When the core goes into reset alone, a
-// request already presented stays valid until accepted, and the owed beats are taken and dropped, with any beat
-// still buffered, before the window gets the port back.
+// It holds the request register, counts the response beats still owed at the port and drives fm_rsp_ready from a
+// flop that the window sets one cycle ahead. A beat taken at the port loads straight into the window's gather
+// registers and is counted one edge later from the pin flops. When the core goes into reset alone, a request
+// already presented stays valid until accepted, and the owed beats are taken and dropped before the window gets
+// the port back.
 module scc_fm_guard
   import scc_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          core_open,
-  input  logic          scan_mode,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         core_open,
 
   // Window side
-  input  logic          req_valid,
-  output logic          req_ready,
-  input  logic [27:0]   req_addr,
-  output logic          rsp_valid,
-  input  logic          rsp_ready,
-  output logic [127:0]  rsp_data,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [27:0]  req_addr,
+  output logic         rsp_open,
+  output logic         rsp_valid,
+  output logic         rsp_arrived,
+  input  logic         rsp_ready_next,
 
   // Frame memory port
-  output logic          fm_req_valid,
-  input  logic          fm_req_ready,
-  output logic [27:0]   fm_req_addr,
-  output logic [5:0]    fm_req_len,
-  input  logic          fm_rsp_valid,
-  output logic          fm_rsp_ready,
-  input  logic [127:0]  fm_rsp_data
+  output logic         fm_req_valid,
+  input  logic         fm_req_ready,
+  output logic [27:0]  fm_req_addr,
+  output logic [5:0]   fm_req_len,
+  input  logic         fm_rsp_valid,
+  output logic         fm_rsp_ready
 );
 
   logic        held;
@@ -37,23 +36,9 @@ module scc_fm_guard
   logic        request_accepted;
   logic        request_taken;
   logic        still_owed;
-
-  // Skid buffer
-  logic [1:0][127:0] entry;
-  logic [1:0]        entry_load;
-  logic [1:0]        entry_clock;
-  logic              pin_valid;
-  logic              pin_ready;
-  logic              arrived;
-  logic [1:0]        stored;
-  logic [1:0]        buffered;
-  logic [1:0]        kept;
-  logic              write_pointer;
-  logic              write_entry;
-  logic              read_entry;
-  logic              flush;
-  logic              delivered;
-  logic              room;
+  logic        pin_valid;
+  logic        pin_ready;
+  logic        arrived;
 
   assign req_ready = core_open && !discard && !held;
   assign request_accepted = req_valid && req_ready;
@@ -118,61 +103,22 @@ module scc_fm_guard
     end
   end
 
-  // Skid buffer entries, loaded from the pins only with a beat taken
-  assign write_entry = write_pointer ^ arrived;
-  assign entry_load[0] = fm_rsp_valid && fm_rsp_ready && !write_entry;
-  assign entry_load[1] = fm_rsp_valid && fm_rsp_ready && write_entry;
-
-  for (genvar e = 0; e < 2; e++) begin : gen_entry
-    scc_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (entry_load[e]),
-      .scan_mode(scan_mode),
-      .gclk     (entry_clock[e])
-    );
-
-    always_ff @(posedge entry_clock[e]) begin
-      entry[e] <= fm_rsp_data;
-    end
-  end
-
-  // Skid buffer order and delivery to the window
-  // Everything buffered is dropped while the core is closed or discarding.
-  assign buffered = stored + {1'b0, arrived};
-  assign flush = discard || !core_open;
-  assign rsp_valid = !flush && buffered != 2'd0;
-  assign rsp_data = entry[read_entry];
-  assign delivered = rsp_valid && rsp_ready;
-  assign kept = flush ? 2'd0 : buffered - {1'b0, delivered};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stored <= '0;
-      write_pointer <= 1'b0;
-      read_entry <= 1'b0;
-    end else begin
-      stored <= kept;
-      write_pointer <= write_entry;
-      if (flush) begin
-        read_entry <= write_entry;
-      end else if (delivered) begin
-        read_entry <= !read_entry;
-      end
-    end
-  end
+  // Beats to the window
+  // fm_rsp_valid only enables the loads of the window's gather registers. The window counts the beat one edge
+  // later, and a discard never starts or ends between the two edges, so each beat goes the same way at both.
+  assign rsp_open = fm_rsp_ready && !discard;
+  assign rsp_valid = fm_rsp_valid && rsp_open;
+  assign rsp_arrived = arrived && !discard;
 
   // Response ready
-  // A beat may arrive at each of the next two edges, one under the present ready and one under the next, so the
-  // next ready is high only if the beats kept after this edge and those two still fit in the two entries. A
-  // discard keeps nothing, so ready stays high while it lasts. core_open clears the flop directly, so the port
-  // still closes right after the edge that closes the guard, and at once in test mode.
-  assign room = kept + {1'b0, fm_rsp_ready} < 2'd2;
-
+  // The window sets the ready for the next cycle. It is reset with the core and gets no beat in a discard, so the
+  // ready stays high while the discard lasts. core_open clears the flop directly, so the port still closes right
+  // after the edge that closes the guard, and at once in test mode.
   always_ff @(posedge clk or negedge core_open) begin
     if (!core_open) begin
       fm_rsp_ready <= 1'b0;
     end else begin
-      fm_rsp_ready <= room;
+      fm_rsp_ready <= rsp_ready_next;
     end
   end
 
@@ -189,20 +135,21 @@ module scc_fm_guard
   endproperty
   assert property (beat_owed);
 
-  // The skid buffer never overflows and never passes a beat to the window while it discards
-  property skid_room;
-    @(posedge clk) disable iff (!rst_n) fm_rsp_valid && fm_rsp_ready |-> kept < 2'd2;
+  // A beat taken at the port is counted at the next edge, by the window or by the discard that took it
+  property beat_counted_once;
+    @(posedge clk) disable iff (!rst_n) fm_rsp_valid && fm_rsp_ready |=> arrived && discard == $past(discard);
   endproperty
-  assert property (skid_room);
+  assert property (beat_counted_once);
 
-  property skid_closed_in_discard;
+  // The window gets no beat while the core is closed or a discard lasts, and it stays ready for the owed beats
+  property beat_kept_from_window;
     @(posedge clk) disable iff (!rst_n) discard || !core_open |-> !rsp_valid;
   endproperty
-  assert property (skid_closed_in_discard);
+  assert property (beat_kept_from_window);
 
-  property skid_empty_after_discard;
-    @(posedge clk) disable iff (!rst_n) $fell(discard) |-> buffered == 2'd0;
+  property ready_in_discard;
+    @(posedge clk) disable iff (!rst_n) discard && core_open |-> rsp_ready_next;
   endproperty
-  assert property (skid_empty_after_discard);
+  assert property (ready_in_discard);
 
 endmodule

@@ -51,8 +51,10 @@ module scc_window
   output logic             req_valid,
   input  logic             req_ready,
   output logic [27:0]      req_addr,
+  input  logic             rsp_open,
   input  logic             rsp_valid,
-  output logic             rsp_ready,
+  input  logic             rsp_arrived,
+  output logic             rsp_ready_next,
   input  logic [127:0]     rsp_data
 );
 
@@ -159,12 +161,14 @@ module scc_window
   logic            pending_load;
   logic            pending_clock;
   logic [1:0]      gather_beat;
+  logic [1:0]      beat_position;
   logic [3:0]      gather_row;
   logic [383:0]    pending;
   logic            pending_valid;
+  logic            pending_full;
+  logic            pending_free;
   logic [3:0]      pending_slot;
   logic [3:0]      pending_row;
-  logic            beat_accept;
   logic            row_complete;
 
   // Engine row addresses, recomputed every cycle from the prepared row
@@ -308,7 +312,7 @@ module scc_window
 
   // Bank command
   always_comb begin
-    refill_write = pending_valid && !event_read && !event_row_write;
+    refill_write = pending_full && !event_read && !event_row_write;
     bank_enable = event_read || event_row_write || refill_write;
     bank_write = !event_read;
     if (event_read) begin
@@ -535,9 +539,19 @@ module scc_window
   end
 
   // Gearbox
-  assign rsp_ready = (gather_beat != 2'd2) || !pending_valid;
-  assign beat_accept = rsp_valid && rsp_ready;
-  assign row_complete = beat_accept && (gather_beat == 2'd2);
+  // A beat loads into its register at the edge that takes it at the port and is counted one edge later, when it
+  // arrives from the guard's pin flops. beat_position is where a beat taken at the next edge goes, and pending
+  // is full from the edge that loads the third beat of a row.
+  assign row_complete = rsp_arrived && (gather_beat == 2'd2);
+  assign pending_full = pending_valid || row_complete;
+  assign pending_free = !pending_full || refill_write;
+
+  always_comb begin
+    beat_position = gather_beat;
+    if (rsp_arrived) begin
+      beat_position = (gather_beat == 2'd2) ? 2'd0 : gather_beat + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -545,24 +559,24 @@ module scc_window
       gather_row <= '0;
       pending_valid <= 1'b0;
     end else begin
+      gather_beat <= beat_position;
+      pending_valid <= pending_full && !refill_write;
       if (row_complete) begin
-        pending_valid <= 1'b1;
-      end else if (refill_write) begin
-        pending_valid <= 1'b0;
-      end
-      if (beat_accept) begin
-        gather_beat <= row_complete ? 2'd0 : gather_beat + 2'd1;
-        if (row_complete) begin
-          gather_row <= gather_row + 4'd1;
-        end
+        gather_row <= gather_row + 4'd1;
       end
     end
   end
 
+  // Ready for the next cycle, which the guard registers
+  // A beat taken at the edge after next needs room only as the third of a row. It can be that beat if the
+  // position is already 2, or 1 with a beat still able to come at the next edge. pending then has to be empty
+  // or written at the next edge, since the bank schedule of the cycle after is not known yet.
+  assign rsp_ready_next = pending_free || (beat_position == 2'd0) || (beat_position == 2'd1 && !rsp_open);
+
   // Data registers load only with a beat taken
-  assign gather_load[0] = beat_accept && (gather_beat == 2'd0);
-  assign gather_load[1] = beat_accept && (gather_beat == 2'd1);
-  assign pending_load = row_complete;
+  assign gather_load[0] = rsp_valid && (beat_position == 2'd0);
+  assign gather_load[1] = rsp_valid && (beat_position == 2'd1);
+  assign pending_load = rsp_valid && (beat_position == 2'd2);
 
   scc_clock_gate u_gate_gather_first (
     .clk      (clk),
@@ -613,10 +627,16 @@ module scc_window
   // A bank writes only the next row of a slot, for a complete refill row or the current tile's row write
   property bank_write_scheduled;
     @(posedge clk) disable iff (!rst_n)
-      bank_enable && bank_write |-> (event_row_write || pending_valid)
+      bank_enable && bank_write |-> (event_row_write || pending_full)
                                     && row_count[bank_address[7:4]] == {1'b0, bank_address[3:0]};
   endproperty
   assert property (bank_write_scheduled);
+
+  // A beat taken for the window always has a register, since pending is reloaded only once written
+  property beat_has_room;
+    @(posedge clk) disable iff (!rst_n) rsp_valid |-> beat_position != 2'd2 || pending_free;
+  endproperty
+  assert property (beat_has_room);
 
   property row_write_in_order;
     @(posedge clk) disable iff (!rst_n)
