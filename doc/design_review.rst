@@ -255,3 +255,45 @@ coded as 68 tile rows (1088 lines).
      - low
      - Restated for the frozen outline (1.656 mm2 placeable).
      - scripts/check_floorplan.tcl's placeable area
+
+150 MHz grade
+=============
+
+The plan's section on the 150 MHz grade and its limits were checked in one pass against the requirements,
+the plan and the released design's run records, hunting what fails against the budgets at 6.66 ns. The two
+faults below were fixed in the plan and the limits before the design work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-01
+     - With every outside delay scaled by 6.66/7.52, the neighbours and the chip-top wires would have had
+       0.34 to 0.46 ns less than they were given. ``fm_rsp_valid`` to the refill queue's count used 2.452
+       ns inside in release 1.0, which passes a scaled 3.64 ns budget but misses the DRAM controller's 4.1
+       ns by 0.117 ns.
+     - high
+     - Every port keeps its budget in ns. The frame-memory response is registered at the pins:
+       ``fm_rsp_valid`` goes into a pin flop from which every count takes the beat, ``fm_rsp_data`` into
+       the window's gather registers, and ``fm_rsp_ready`` comes from a flop. The plan's two-entry skid
+       buffer in the guard was built first (``d78c869``) and replaced by a ready that the window sets a
+       cycle ahead (``b38f830``), because its 256 data flops only copied the gather registers.
+     - run 019 (``fm_`` paths at the first placement, -0.061 and -0.269 ns with the tree), run 020 (the
+       same paths on the changed RTL), ``test=stalls``, ``test=stalls +seed=7`` and ``test=reset_core``
+       on both revisions and both grades
+   * - SG-02
+     - Register-to-register paths lose the whole 0.86 ns. The engines' compare to ``hit``, the emitter's
+       select of extra bits and the builder's code length missed 6.66 ns on five of the six released
+       layouts, and their paths are almost all gates.
+     - high
+     - Each engine selects its reference pixel a stage earlier (``a00c598``) and the emitter selects the
+       residual at its queue's head a cycle earlier (``67d0c20``), with no change at either unit's ports.
+       The builder keeps its logic, since the layout meets it. Both grades are built from one RTL, and the
+       133 MHz grade is signed off again on it.
+     - run 019 (paths by class before the change), run 020 (after it), the locked testbench on both
+       grades, and the 133 MHz grade's sign-off with its power goals (run 021)

@@ -30,7 +30,7 @@ Clocks, resets and scan
    * - ``core_clk``
      - in
      - 1
-     - core clock, 133 MHz (25 MHz in the ``shift`` mode)
+     - core clock, 133 MHz or 150 MHz by grade (25 MHz in the ``shift`` mode)
    * - ``core_rst_n``
      - in
      - 1

@@ -766,6 +766,82 @@ Layers
 Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1. Nothing of the block is on
 TopMetal2.
 
+150 MHz grade
+=============
+
+A second grade of both revisions runs the core at 150 MHz (6.66 ns) for a 1920x1200 display at 60 Hz.
+That frame is 120 x 75 tiles (9,000 tiles, 2,304,000 pixels), so the encoder needs 138.2 Mpixel/s
+against the 150.2 Mpixel/s it takes at one pixel a cycle. A frame time is 2,502,502 cycles, which
+leaves 198,502 cycles (7.9%) for frame starts and cache clears. ``WIDTH`` and ``HEIGHT`` already
+reach 255 tiles, and the tile counters and frame-memory addresses hold 9,000 tiles. The stream needs
+at most 3.42 Gbit/s of the port's 9.61 Gbit/s, and frame memory 1.24 Gbyte/s at the same 56% of the
+port as in the 133 MHz grade.
+
+Everything but the core period is the 133 MHz grade's: the modes, both clocks' names, the ring clock
+and scan shift at 25 MHz, the uncertainty, the ports, the outline, the pin positions, the SRAM places
+and the grid. Either grade then drops into the same place on the chip. The neighbours and the chip-top
+wires are the same too, so every port keeps its outside budget in ns, and the block's own share of
+each port path loses the whole 0.86 ns. Both grades are built from one RTL, so an RTL change for
+the new grade also rebuilds the 133 MHz grade, which stays signed off at its own limits.
+
+The grade's levels are ``privas_scc_150`` (revision A) and ``privas_scc_revb_150`` (revision B). Each
+synthesizes its own netlist at 6.66 ns and places and routes it on the 133 MHz grade's revision A
+database from the grid stage, as revision B does. The constraints are one file for both grades, which
+takes the core period from ``CORE_PERIOD``. Each level's sign-off configuration sets it, and make
+reads it from there, so the period is set in one place per level. ``make compare`` holds all three
+other final layouts to the 133 MHz grade's revision A.
+
+The ring clock is 6.0 core periods at 150 MHz, inside the 2 to 8 that the crossings need. The core
+captures the configuration bank within four core cycles (27 ns) of the 80 ns it is held, and the
+status bank is refreshed every 32 core cycles (213 ns).
+
+Budgets at 6.66 ns
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - How it is met
+   * - register to register
+     - about 6.2 ns after 225 ps of uncertainty, setup and skew
+     - The engines' compare to ``hit`` (16 cells, 2% wire) and the emitter's select of a residual's
+       extra bits (18 cells) had almost no wire, so the layout could only size their gates. Each engine
+       now selects its reference pixel by column and parity a stage earlier, so the hit stage holds
+       only the 24-bit compare, and the emitter selects the residual at the queue's head a cycle
+       earlier. Neither unit's ports see a change in any cycle.
+   * - choice loop
+     - 70% of the period at placement, 4.66 ns
+     - 2.9 ns (revision A) and 3.1 ns (revision B, palette term 2.6 ns) at the first placement
+   * - frame-memory input
+     - 6.66 - 4.1 - 0.225 = 2.335 ns inside
+     - ``fm_rsp_valid`` to the refill queue's count used 2.45 ns. Now ``fm_rsp_valid`` reaches only the
+       guard's pin flop and the load enables of the window's gather registers, which take
+       ``fm_rsp_data`` at the pins, and ``fm_rsp_ready`` leaves a flop that the window sets a cycle ahead
+   * - other ports
+     - pixel and stream 3.435 ns, frame memory out 2.635 ns, pass-through 3.035 ns inside
+     - as built for the 133 MHz grade, with the pass-through stages in the two streets
+   * - SRAM read
+     - 6.66 ns less 5.26 to 5.57 ns of access, 5% OCV, 225 ps and the capture flop's setup
+     - about 0.3 to 0.5 ns with balanced clocks and 1.1 to 1.3 ns with the SRAM branch 0.8 ns early,
+       so the early branch stays and only the wire to the capture flop goes in that cycle
+   * - SRAM write
+     - data and address setup about -0.7 ns, enables +0.3 to +1.0 ns
+     - about 5.1 ns for the enables and 6.3 ns for the data with the early branch
+   * - hold
+     - unchanged by the period, since no multicycle path is set
+     - the fast corner and the SRAM inputs behind the early branch are the ends to watch
+   * - placement density
+     - revision B's ceilings of 58.5% placed utilization and 67.5% placeable density
+     - judged at placement; ties at the SRAM pins are shared (0.8 points)
+   * - clock skew
+     - 2% of the period, 133 ps, at every register
+     - the register tree is built to that bound
+
+Power rises about as the clock and is measured on the workload but has no goal in this grade. IR
+drop stays near 0.2%, far under 3%.
+
 Revision B
 ==========
 
