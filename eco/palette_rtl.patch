@@ -560,7 +560,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
  
    assign source_valid = (token_count != '0) || incoming_valid;
    assign token_pop = a_take && (token_count != '0);
-@@ -423,6 +447,8 @@
+@@ -434,6 +458,8 @@
        a_index <= source.index;
        for (int channel = 0; channel < 3; channel++)
          a_residual[channel] <= source.residual[2 - channel];
@@ -569,7 +569,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
        a_class <= source_class;
        a_extra <= source_extra;
      end
-@@ -447,7 +473,16 @@
+@@ -458,7 +484,16 @@
      head_len = '0;
      piece = '0;
      piece_len = '0;
@@ -587,7 +587,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
        head = 15'(table_code[a_kind]);
        head_len = 4'(table_len[a_kind]);
        if (a_kind == 3'd1) begin
-@@ -520,13 +555,24 @@
+@@ -531,13 +566,24 @@
    end
  
    // Packer, first stage: bit position of the field
@@ -614,7 +614,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
  
    always_comb begin
      push0 = 1'b0;
-@@ -588,7 +634,8 @@
+@@ -599,7 +645,8 @@
  
    // Stream port
    assign load_output = !cs_valid || cs_ready;
@@ -624,7 +624,7 @@ diff -ruN a/rtl/scc_emitter.sv b/rtl/scc_emitter.sv
    assign header_frame_word = table_first && (header_index == 2'd0);
    assign word_pop = load_output && (word_count != '0)
                      && (!word_head.marker || header_index == header_count - 2'd1);
-@@ -598,9 +645,13 @@
+@@ -609,9 +656,13 @@
      part = int'(header_index) - int'(table_first);
      header_word = frame_word;
      for (int word = 0; word < HEADER_WORDS; word++) begin

@@ -382,6 +382,17 @@ module scc_emitter
       head_residual <= token_queue[token_read + 2'd1].residual;
   end
 
+  // Head registers against the queue
+  property head_valid_matches_count;
+    @(posedge clk) disable iff (!rst_n) head_valid == (token_count != '0);
+  endproperty
+  assert property (head_valid_matches_count);
+
+  property head_residual_at_read_slot;
+    @(posedge clk) disable iff (!rst_n) head_valid |-> head_residual == token_queue[token_read].residual;
+  endproperty
+  assert property (head_residual_at_read_slot);
+
   // Residual class and extra bits
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
