@@ -169,6 +169,8 @@ coded as 68 tile rows (1088 lines).
      - high
      - Refill takes every access the engines and the current-tile write leave free (9 of 16 with
        three engines) and every cycle without a pixel. A column then takes 144 cycles plus latency.
+       With the refill gearbox a column was later measured at 188 to 193 cycles plus latency with
+       three engines, still within a tile time (plan, Refill rate and window fill).
      - ``test=workload`` at 20 to 60 cycles of latency, ``test=stalls`` at 60 cycles with gaps
    * - RB-01
      - A palette hit taken as the pixel's kind (kind 7) turns most pixels of a two-color tile on one

@@ -12,9 +12,9 @@ Ports
 
 Every data port uses valid and ready. A transfer takes place at a rising clock edge at which both are
 high. The block never drops a valid it has raised before the transfer, except when a core reset cuts
-off ``cs_valid`` or a ring reset cuts off ``ring_out_valid``, and it holds its data stable while it
-waits. The column "in reset" gives the value of
-an output while the logic behind it is in reset.
+off ``cs_valid``, a ring reset cuts off ``ring_out_valid``, or both resets low together cut off
+``fm_req_valid``, and it holds its data stable while it waits. The column "in reset" gives the value
+of an output while the logic behind it is in reset.
 
 Clocks, resets and scan
 -----------------------
@@ -999,11 +999,25 @@ otherwise free. At most four requests are outstanding, counting one that waits f
 the beat, and ``fm_rsp_valid`` goes straight into a register and the load enables of those registers.
 A beat taken at edge n is written into the window's banks at edge n + 1 at the earliest.
 ``fm_rsp_ready`` is driven by a register that the encoder sets at each edge for the cycle that
-follows, so a beat offered while it is high is always taken. The window lowers it for a cycle where
-the third beat of a tile row could be taken at the end of that cycle while the row before still
-waits for its bank write. This happens only while engine reads and the current-tile write keep the
-banks busy, and otherwise the port moves one beat a cycle. ``fm_rsp_ready`` can also be high while
-nothing is owed, and no beat moves then.
+follows, so a beat offered while it is high is always taken. The window decides the ready of cycle c
+in cycle c - 1. It sets it low when both of these hold, and high otherwise:
+
+* A beat taken at the end of cycle c could be the third beat of a tile row. That is the case when two
+  beats of the row were taken by the end of cycle c - 2, or one was and ``fm_rsp_ready`` is high in
+  cycle c - 1, so that the second could still come at the end of c - 1.
+* The row before it is not written into the banks by the end of cycle c - 1. A complete row is
+  written in the first cycle after the edge that takes its third beat in which no engine read and no
+  current-tile write uses the banks, so this needs banks busy in cycle c - 1.
+
+While pixels issue, the current-tile write and the engine reads hold the banks for up to
+2 * ``NUM_ENGINES`` + 1 consecutive cycles of every 16, so ``fm_rsp_ready`` is low for at most that
+many cycles in a row. Because the ready is decided a cycle early, such a run ends with a cycle in
+which the banks are already free. When the controller leaves a cycle without a beat, a beat that
+would only have been the second of its row can be held back as well, and the shifted row phase can
+make a later beat wait for a whole run, so one missing beat can delay later beats by up to
+2 * ``NUM_ENGINES`` + 1 cycles. With three engines and a beat offered in every cycle, the port takes
+about 12 beats in every 16 cycles while pixels issue, and one beat a cycle while none issue.
+``fm_rsp_ready`` can also be high while nothing is owed, and no beat moves then.
 
 The frame-memory guard tracks the response beats still owed and any request still waiting for
 ready. It is reset only while both resets are low, and it keeps the port consistent across a core
@@ -1023,8 +1037,9 @@ Core reset alone
 and the ``pix_`` and ``cs_`` ports after edge 3, so apart from a request that was already waiting no
 transfer takes place on these ports at edge 4 or later until the reset has ended. Transfers before
 then complete normally and are counted. On release, with edge 1 the first edge at which
-``core_rst_n`` is high, the frame-memory guard and the rest of the core open after edge 3. A core
-reset alone:
+``core_rst_n`` is high, the frame-memory guard opens after edge 2 and sets ``fm_rsp_ready`` at edge 3,
+so the ready is low up to and including edge 3 and a beat owed from before the reset is taken at
+edge 4 at the earliest. The rest of the core leaves reset after edge 3. A core reset alone:
 
 * empties the pipeline and loses the tiles in flight, so the packet being sent is cut off without
   its ``cs_last``,
@@ -1036,10 +1051,16 @@ reset alone:
 * restarts ``FRAMES`` at 0,
 * keeps ``fm_req_valid`` high for a request that was waiting when the reset came, until the
   controller takes it, and raises no new request while the core is in reset,
-* holds ``fm_rsp_ready`` low while the core is in reset. Once the reset ends, it takes and drops
-  exactly the beats still owed, with ``fm_rsp_ready`` high, and none of them reaches the window.
-  Beats taken before the port closed are lost with the window's contents. New requests wait until
-  nothing is owed.
+* holds ``fm_rsp_ready`` low while the core is in reset. From edge 4 of the release on, it takes and
+  drops exactly the beats still owed, with ``fm_rsp_ready`` high, and none of them reaches the
+  window. Beats taken before the port closed are lost with the window's contents. New requests wait
+  until nothing is owed.
+
+When beats are owed, this is one cycle later than in release 1.2, whose guard drove
+``fm_rsp_ready`` through gates from its reset and its count of owed beats and took the first owed
+beat at edge 3 (edge 1 in test mode, see below). Both grades build from one RTL, so both have the later
+edge. With nothing owed the ready rises at the same edge as in release 1.2, edge 3 (edge 1 in test
+mode).
 
 Ring reset alone
 ----------------
@@ -1058,8 +1079,9 @@ Both resets
 -----------
 
 While both resets are low, the control logic of the core, the guard and the ring is reset at once,
-asynchronously, and the guard forgets any owed beats. The DRAM controller must therefore drop its own
-outstanding responses to this port at the same time. Release is synchronous in each domain as above.
+asynchronously. The guard forgets any owed beats and drops ``fm_req_valid``, even for a request that
+was waiting for ``fm_req_ready``. The DRAM controller must therefore drop its own outstanding
+responses to this port at the same time. Release is synchronous in each domain as above.
 
 Test mode
 ---------
@@ -1096,7 +1118,9 @@ timing below. Edge 1 is the first edge of the domain's clock at which its reset 
      - ``fm_rsp_ready`` closes after edge 2 of the reset, ``pix_ready`` and ``cs_valid`` after edge 3
      - all three fall at once
    * - ``core_rst_n`` rises
-     - the guard and the rest of the core open after edge 3
+     - the guard opens after edge 2 and raises ``fm_rsp_ready`` at edge 3, so it stays low up to and
+       including edge 3, and takes beats owed from before the reset from edge 4 on. The rest of the
+       core leaves reset after edge 3.
      - the core leaves reset at once. The guard raises ``fm_rsp_ready`` at edge 1, so it stays low
        up to and including edge 1, and takes beats owed from before the reset from edge 2 on.
    * - ``ring_rst_n`` rises
@@ -1109,8 +1133,12 @@ timing below. Edge 1 is the first edge of the domain's clock at which its reset 
      - at ``core_clk`` edge 32k
 
 In both modes ``ring_in_ready`` and ``ring_out_valid`` fall as soon as ``ring_rst_n`` falls, and a
-reset pulse acts in full even when no clock edge falls inside it. The cache clear holds ``pix_ready``
-low for 256 cycles after a core reset in test mode as well.
+ring reset pulse acts in full even when no clock edge falls inside it. A core reset pulse in test mode
+resets the core at once as well, but the guard starts dropping owed beats only at a ``core_clk`` edge
+that falls inside the pulse. While beats are owed, such a pulse must therefore span a rising edge of
+``core_clk``. After a shorter one the owed beats reach the freshly reset window, and what the encoder
+does after that is not specified. The cache clear holds ``pix_ready`` low for 256 cycles after a core
+reset in test mode as well.
 
 Where requests meet
 ===================
@@ -1165,8 +1193,8 @@ the order is not specified and the stream is the same either way.
        engines need for it are loaded, so ``pix_ready`` stays low until then. The stream is
        unchanged.
    * - response beat in the first cycle after a core reset
-     - not taken in that cycle, because ``fm_rsp_ready`` stays low until the guard opens. It is
-       then taken and dropped as a beat owed from before the reset.
+     - not taken at edges 1 to 3, because ``fm_rsp_ready`` rises only at edge 3. It is taken at
+       edge 4 and dropped as a beat owed from before the reset.
    * - ring byte in the first cycle after a ring reset
      - not taken while ``ring_in_ready`` is low. The upstream node holds it, and it is taken once
        ready is high. It starts a message if it has ``ring_in_first`` high, and is dropped

@@ -312,26 +312,64 @@ Refill rate and window fill
 ---------------------------
 
 Frame memory delivers one 128-bit beat a cycle at most, and three beats make a tile row, so the port
-alone limits refill to one row every 3 cycles (0.33 rows a cycle). With 3 or 4 engines the banks
-accept refill faster than that, and with 5 engines they accept slightly less (one row every
-3.2 cycles).
+alone limits refill to one row every 3 cycles (0.33 rows a cycle). The banks alone would take rows
+faster with 3 or 4 engines and slightly slower with 5 (the table above). Between the two, the gearbox
+holds only one complete row that waits for its bank write and two beats of the next row. While the
+current-tile write and the engine reads hold the banks, the waiting row cannot be written, the
+gearbox fills up and ``fm_rsp_ready`` falls. The ready comes from a flop that the gearbox sets a
+cycle ahead, so it also stays low for the first free cycle after each such run. The interface
+specification gives the exact rule. The window therefore takes fewer beats than the port offers
+whenever pixels issue.
 
-A new column is three tiles, 48 rows or 144 beats. Its fill time is therefore 144 cycles plus the
-read latency L with 3 or 4 engines, and 154 cycles plus L with 5 engines. A beat loads into the
-gearbox at the edge that takes it at the port, so L is the controller's latency. ``fm_rsp_ready``
-comes from a flop that the gearbox sets a cycle ahead, low where the third beat of a row could come
-before the row ahead of it has had its bank write. While the controller offers a beat in every
-cycle, the port takes the same beats as with a ready decided in the cycle itself. After a cycle
-without a beat it can hold one back for a cycle, and only while the banks are busy. The column for
-tile n+1 is requested when tile n starts. The engines load the row-0 segments of tile n+1 during
+We measured the refill in simulation on copies of the workload case, in its second frame, with a
+fixed read latency L and with every engine reading two rows, one of them at dy = -16. L counts from
+the edge that takes a request to the edge that takes its first beat. These copies are not runs of the
+testbench. A column's first request is taken 7 cycles after the tile starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - 144 beats of a column take
+     - Beats per 16 cycles
+     - 99th beat after the first
+     - Largest L without a lost pixel cycle
+   * - 3
+     - 188 to 193 cycles
+     - about 12
+     - 126 to 131 cycles
+     - 99 (115 with the workload's engines)
+   * - 4
+     - 248 to 251 cycles
+     - about 9
+     - 167 to 170 cycles
+     - 64 (80 with one current-frame engine)
+   * - 5
+     - 303 to 317 cycles, with the pixel port held back
+     - about 7.5
+     - about 188 cycles
+     - none, about 0.91 pixels a cycle at L = 6 to 61
+
+A column is therefore complete about L + 190 cycles after its request with three engines. The column
+for tile n+1 is requested when tile n starts. The engines load the row-0 segments of tile n+1 during
 row 15 of tile n, from cycle 240 on. In the worst case an engine with dy = -16 needs row 0 of the
 southern tile of the new column at once. With the column fetched north to south, that row is the
-33rd, complete after 99 beats (106 cycles with 5 engines). A read latency up to about 140 cycles
-(130 with 5 engines) is therefore absorbed without a stall, which leaves a wide margin over the
-20 to 60 cycles expected of the DRAM controller. After a pause in frame memory, refill catches up at
-the full port rate, because the column uses only 144 of the 256 beats of a tile time (56%). At most
-four tile requests are outstanding, and a column is requested only once every earlier request for
-its slots has been written.
+33rd, complete with the 99th beat, which comes at 7 + L + 131 cycles into tile n at the latest. A
+read latency up to 99 cycles is absorbed without a stall, and the first pixel cycle is lost at 100.
+That leaves about 40 cycles over the 20 to 60 cycles expected of the DRAM controller. With the
+workload's engines, whose lowest dy is -13, a latency up to 115 cycles is absorbed. After a pause in
+frame memory, refill catches up at about 12 beats every 16 cycles, about 196 beats a tile time against
+the 144 that a column needs.
+
+With 4 or 5 engines the gearbox, not the port, sets the refill rate. Four engines take about 147 beats
+a tile time, hardly more than the 144 of a column, so a pause in frame memory is not made up and costs
+pixel cycles (a response gap in 10% of the cycles at L = 61 lost 149 pixel cycles in the workload's
+96-tile frame), and the worst case absorbs only 64 cycles of latency. Five engines that all read two
+rows cannot refill a column within a tile time at any latency. Five engines of which two use the
+current frame measured exactly as four with one current-frame engine. Either count would need a
+second waiting row in the gearbox to keep one pixel a cycle with a margin, which is one more reason
+for ``NUM_ENGINES`` = 3. At most four tile requests are outstanding, and a column is requested only
+once every earlier request for its slots has been written.
 
 Memories
 ========
@@ -810,7 +848,9 @@ Budgets at 6.66 ns
        extra bits (18 cells) had almost no wire, so the layout could only size their gates. Each engine
        now selects its reference pixel by column and parity a stage earlier, so the hit stage holds
        only the 24-bit compare, and the emitter selects the residual at the queue's head a cycle
-       earlier. Neither unit's ports see a change in any cycle.
+       earlier. The emitter's ports see no change in any cycle, and the engines' ports none outside
+       test mode. In test mode the segments load at every edge, and the early select sees each load a
+       cycle late.
    * - choice loop
      - 70% of the period at placement, 4.66 ns
      - 2.9 ns (revision A) and 3.1 ns (revision B, palette term 2.6 ns) at the first placement
@@ -818,7 +858,9 @@ Budgets at 6.66 ns
      - 6.66 - 4.1 - 0.225 = 2.335 ns inside
      - ``fm_rsp_valid`` to the refill queue's count used 2.45 ns. Now ``fm_rsp_valid`` reaches only the
        guard's pin flop and the load enables of the window's gather registers, which take
-       ``fm_rsp_data`` at the pins, and ``fm_rsp_ready`` leaves a flop that the window sets a cycle ahead
+       ``fm_rsp_data`` at the pins, and ``fm_rsp_ready`` leaves a flop that the window sets a cycle
+       ahead. After a core reset the first owed beat is therefore taken one edge later than in
+       release 1.2, in both grades (see the interface specification).
    * - other ports
      - pixel and stream 3.435 ns, frame memory out 2.635 ns, pass-through 3.035 ns inside
      - as built for the 133 MHz grade, with the pass-through stages in the two streets
