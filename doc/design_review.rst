@@ -299,3 +299,75 @@ faults below were fixed in the plan and the limits before the design work starte
        133 MHz grade is signed off again on it.
      - run 019 (paths by class before the change), run 020 (after it), the locked testbench on both
        grades, and the 133 MHz grade's sign-off with its power goals (run 021)
+
+The RTL changes for the grade (``a00c598``, ``67d0c20``, ``d78c869``, ``93453cb``, ``b38f830``) then went through
+the plan's review once more, by a reviewer with only the specification, the interface specification and the
+change. It found no functional fault. Its findings were each worked again on the RTL, in simulation where the
+reviewer could not decide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-01
+     - After a core reset alone, ``fm_rsp_ready`` now rises one edge later than in release 1.2, and the
+       interface did not say so.
+     - medium
+     - Simulation gave the edges (the reviewer's count was one edge late): with edge 1 the first with
+       ``core_rst_n`` high, the guard opens after edge 2, the ready rises at edge 3 and the first owed
+       beat is taken at edge 4 (edge 2 in test mode), one edge later than release 1.2. The interface
+       gives these edges for both modes and both grades.
+     - ``test=reset_core`` on both revisions and both grades; the edges were read from a copy of it with a
+       monitor, not committed
+   * - CR-02
+     - The documents said ``fm_rsp_ready`` is low only while the banks are busy. It can stay low into a
+       cycle with free banks, and one missing beat can delay later ones by up to 2 x ``NUM_ENGINES`` + 1
+       cycles.
+     - medium
+     - The interface and the plan state the rule as built and the bound.
+     - ``test=stalls``, ``test=stalls +seed=7``, and the throughput of ``test=workload``
+   * - CR-03
+     - The plan's refill figures ignored that the gearbox holds one waiting row and two beats, so a column
+       takes 188 to 193 cycles with three engines, not 144 plus the latency. This predates the change.
+     - medium
+     - The plan gives the measured figures: 99 cycles of read latency absorbed in the worst case with three
+       engines, 64 with four, and none with five, which would need a second waiting row.
+     - ``test=workload`` (1.000 pixel a cycle at 20 to 60 cycles of latency); the sweep ran on copies of
+       the workload case, not committed
+   * - CR-04
+     - ``fm_rsp_valid`` still reaches the enables of the gather registers' clock gates, whose clock comes
+       early by their branch's delay, so that path has less than the 2.335 ns of the budget row.
+     - low
+     - Kept, because the gates then load only with a beat taken. The path is timed by sign-off with the
+       frame-memory budget at every corner.
+     - sign-off's ``slack`` on both revisions of the grade (run 020 gives the path's slack)
+   * - CR-05
+     - The emitter's head registers must always equal the queue's count and head residual, and nothing
+       checked it.
+     - low
+     - Two assertions in the emitter (``d31fb51``), seen to fire on a broken copy of each.
+     - every bench run on both revisions
+   * - CR-06
+     - In test mode a core-reset pulse with no clock edge inside it starts no discard, so owed beats reach
+       the reset window. This predates the change.
+     - low
+     - Not changed in the RTL. The interface says that in test mode such a pulse must span a ``core_clk``
+       edge while beats are owed.
+     - none in the locked testbench; seen in a copy of it, not committed
+   * - CR-07
+     - The plan said the engines' ports see no change in any cycle, which holds only outside test mode,
+       where the segments load at every edge.
+     - low
+     - The plan says so.
+     - ``test=test_mode`` (no pixels in test mode)
+   * - CR-08
+     - ``fm_req_valid`` drops a request when both resets are low, which the list of valids that may drop
+       left out. This predates the change.
+     - low
+     - Added to the list.
+     - ``test=reset_core``
