@@ -5,8 +5,8 @@ Privas-SCC integration notes
 Privas-SCC is one flat hard block, ``privas_scc``, placed in the chip top between the capture block
 on the west, the DRAM controller on the north and the network packetizer on the east. Its outline is
 a rectangle of about 2:1 with the long side west to east: the die is 2,371.2 x 1,186.92 um, fixed at
-RTL freeze, and both revisions keep it together with the pin positions, the SRAM places and the supply
-grid. The abstract of each revision gives the exact outline and pins.
+RTL freeze, and both revisions in both grades keep it together with the pin positions, the SRAM places
+and the supply grid. The abstract of each revision gives the exact outline and pins.
 
 The block routes signals on Metal1 to Metal5 and its power grid on Metal5 and TopMetal1. TopMetal2
 belongs to the chip top, and the block puts nothing on it.
@@ -48,7 +48,8 @@ port registers, with ``sg13g2_buf_4`` as the assumed driver and 10 fF as the ass
 Clocks and resets
 =================
 
-``core_clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, with no relation between them. The
+``core_clk`` runs at 133 MHz or, in the 150 MHz grade, at 150 MHz, and ``ring_clk`` at 25 MHz, with no
+relation between them. The
 crossings between them hold for any ``ring_clk`` period from 2 to 8 ``core_clk`` periods. In the
 ``shift`` mode both run at 25 MHz with ``scan_mode`` high. ``scan_en`` and ``scan_mode`` must be low in
 the ``func`` mode. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and each stays
@@ -57,7 +58,9 @@ within one clock domain.
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time without a clock.
 Each domain may be reset alone while the other runs, and the interface specification gives what each
 does. The release needs the domain's clock. The core's ports open at the third ``core_clk`` edge
-after ``core_rst_n`` rises, and the ring takes its first byte at the fifth ``ring_clk`` edge at the earliest after
+after ``core_rst_n`` rises, and a frame-memory response beat owed from before the reset is taken at the
+fourth at the earliest, one edge later than in release 1.2 (the interface specification gives the edges).
+The ring takes its first byte at the fifth ``ring_clk`` edge at the earliest after
 ``ring_rst_n`` rises. Asserting both
 resets together resets everything, including the frame-memory guard that remembers owed response
 beats. The chip top must therefore reset the DRAM controller's read port for this block whenever it
@@ -166,8 +169,8 @@ What the chip top must do
 Revisions A and B
 =================
 
-Both revisions are delivered, each with GDS, netlist, constraints, abstract (LEF), timing model
-(Liberty) and parasitics. Revision B keeps revision A's outline, pin positions and order, macro
+Both revisions are delivered in both grades, each with GDS, netlist, constraints, abstract (LEF), timing
+model (Liberty) and parasitics. Revision B keeps revision A's outline, pin positions and order, macro
 placement and power grid, so the chip top can take either one without a change to its floorplan. The
 netlists and timing models differ.
 
@@ -176,6 +179,49 @@ and the ``PARAMS`` register reads revision 0. Revision B adds palette coding, en
 ``PALETTE_EN``, and reads revision 1. A revision B encoder sends palette tiles only while
 ``PALETTE_EN`` is set, so software must leave it clear until the thin-client decoder firmware
 accepts the new tile type.
+
+The 150 MHz grade
+=================
+
+The 150 MHz grade, ``privas_scc_150`` (revision A) and ``privas_scc_revb_150`` (revision B), runs ``core_clk`` at
+6.66 ns for a 1920x1200 display at 60 Hz. Its layouts keep the 133 MHz grade's outline, pins and pin order, SRAM
+places and grid (``make compare``), so the chip top takes either grade into the same place with no change to its
+floorplan. Only the netlist, the timing model, the parasitics and the clock arrivals differ. The ring clock, scan
+shift and every port budget in ns are those of the 133 MHz grade, so the neighbours and the chip-top wires need no
+change. The block's own share of each port path is 0.86 ns shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside, in / out (ns)
+     - Inside at 7.52 ns, in / out (ns)
+     - Inside at 6.66 ns, in / out (ns)
+   * - pixel in (``pix_*``)
+     - 3.0 / 3.0
+     - 4.295 / 4.295
+     - 3.435 / 3.435
+   * - frame memory (``fm_*``)
+     - 4.1 / 3.8
+     - 3.195 / 3.495
+     - 2.335 / 2.635
+   * - stream out (``cs_*``)
+     - 3.0 / 3.0
+     - 4.295 / 4.295
+     - 3.435 / 3.435
+   * - pass-through (``thru_*``)
+     - 3.4 / 3.4
+     - 3.895 / 3.895
+     - 3.035 / 3.035
+   * - register ring (``ring_*``)
+     - 16 / 16
+     - 23.775 / 23.775
+     - 23.775 / 23.775
+
+``make views RUN=privas_scc_150`` and ``make views RUN=privas_scc_revb_150`` write the grade's views, as for the
+133 MHz grade, and ``make check-model`` compares each model with the flat layout. The constraints are the same
+file for both grades. It reads the core period from ``CORE_PERIOD``, and the standalone SDC of each level is
+written with that level's period and arrivals.
 
 Library and corners
 ===================
@@ -294,39 +340,37 @@ differ from the block's own file:
 * Port budgets count from the clock pins. The block counts each budget from the mean clock arrival at
   its registers, so the script adds that arrival to input delays and subtracts it from output
   delays. The ``-max`` figures take the slow corner's arrival and the ``-min`` figures the fast
-  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 5.036`` and their 0 ns becomes
-  ``-min 0.889`` (revision A, release 1.2).
+  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.785`` and their 0 ns becomes
+  ``-min 0.808`` (revision A at 150 MHz, release 1.3).
 
 The arrivals are measured on the routed layout under the block's own constraints, with each corner's
-parasitics, and are the same in both modes. Release 1.2 (run 018):
+parasitics, and are the same in both modes. Release 1.3 (run 021):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - A, slow (ns)
-     - A, fast (ns)
-     - B, slow (ns)
-     - B, fast (ns)
-   * - ``core_clk``
-     - 2.036
-     - 0.889
-     - 1.808
-     - 0.792
-   * - ``ring_clk``
-     - 0.713
-     - 0.299
-     - 1.058
-     - 0.472
+   * - Level
+     - ``core_clk``, slow / fast (ns)
+     - ``ring_clk``, slow / fast (ns)
+   * - A, 133 MHz (``privas_scc``)
+     - 1.808 / 0.805
+     - 1.062 / 0.459
+   * - B, 133 MHz (``privas_scc_revb``)
+     - 1.904 / 0.825
+     - 0.824 / 0.347
+   * - A, 150 MHz (``privas_scc_150``)
+     - 1.785 / 0.808
+     - 0.903 / 0.402
+   * - B, 150 MHz (``privas_scc_revb_150``)
+     - 2.000 / 0.892
+     - 0.725 / 0.305
 
-Release 1.2 builds the register tree to a skew bound, and revision A's registers are clocked 0.31 ns
-later at the slow corner than in release 1.1 (1.727 ns); the port budgets of the standalone SDC move
-with them. Note that each figure holds at its own corner only, and read at the other corner it is off
-by the change in arrival (1.15 ns for revision A's ``core_clk``). Timing the flat layout with
-``privas_scc.sdc`` at the slow corner therefore shows hold misses at 273 inputs of revision A (128 of
-them ``fm_rsp_data``), the worst -0.605 ns at ``fm_req_ready``, and at 245 of revision B, the worst
--0.578 ns at ``fm_rsp_data[118]``, which the block's own constraints don't have. At the fast corner no
-port misses hold (all from ``model_check/flat_*.txt`` of ``make check-model``, run 018).
+Note that each figure holds at its own corner only, and read at the other corner it is off by the change in
+arrival (about 1.0 ns for ``core_clk``). Timing the flat layout with ``privas_scc.sdc`` at the slow corner
+therefore shows hold misses at inputs that the block's own constraints don't have: 242 in revision A at 133 MHz,
+the worst -0.492 ns at ``pix_data[22]``, 261 in revision B, 231 in revision A at 150 MHz and 245 in revision B at
+150 MHz, the worst -0.530 to -0.623 ns at ``fm_rsp_valid``. At the fast corner no port misses hold (all from
+``model_check/flat_*.txt`` of ``make check-model``, run 021).
 
 Timing model
 ------------
@@ -359,34 +403,54 @@ and compares the worst setup and hold slack of every port. For an output these a
 earliest clock-to-output. A port that is timed on one side only fails the check, and the resets are
 listed and left out. The tolerance is 10 ps, a fifth of the hold uncertainty. Of the 1,156 checks a
 corner, 20 belong to ``scan_en``, ``scan_mode`` and ``scan_in``, which are held by case analysis and
-read a slack of 0 on both sides. Run 018 (release 1.2) gave:
+read a slack of 0 on both sides. Run 021 (release 1.3) gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision, corner
+   * - Level, corner
      - Port checks
      - Largest difference (ps)
      - Where
      - Result
-   * - A, slow
+   * - A 133 MHz, slow
      - 1,156
-     - 6.8
+     - 2.4
+     - ``ring_out_data[1]`` setup
+     - MODEL PASS
+   * - A 133 MHz, fast
+     - 1,156
+     - 1.5
      - ``pix_ready`` setup
      - MODEL PASS
-   * - A, fast
+   * - B 133 MHz, slow
      - 1,156
-     - 1.0
-     - ``ring_out_valid`` setup
+     - 3.9
+     - ``fm_req_addr[24]`` setup
      - MODEL PASS
-   * - B, slow
+   * - B 133 MHz, fast
      - 1,156
-     - 6.9
+     - 2.4
+     - ``fm_req_addr[8]`` setup
+     - MODEL PASS
+   * - A 150 MHz, slow
+     - 1,156
+     - 4.2
+     - ``cs_data[51]`` setup
+     - MODEL PASS
+   * - A 150 MHz, fast
+     - 1,156
+     - 2.4
      - ``pix_ready`` setup
      - MODEL PASS
-   * - B, fast
+   * - B 150 MHz, slow
      - 1,156
-     - 3.7
+     - 5.8
+     - ``pix_ready`` setup
+     - MODEL PASS
+   * - B 150 MHz, fast
+     - 1,156
+     - 1.1
      - ``ring_in_valid`` setup
      - MODEL PASS
 
