@@ -201,3 +201,35 @@ the files beside this one.
      - 35 tracks (A), 12 (B)
      - 0
      - 1,041,752 (A), 1,155,865 (B)
+   * - 019
+     - ``b1bf8ad``
+     - first placement and global route of the 150 MHz grade on release 1.2's RTL, paths by class, and the overflow
+       before detailed routing
+     - 42,070 (A 150), 47,483 (B 150), placed
+     - +0.153 (A 150), -0.063 (B 150) at global route
+     - -0.108 (B 150) at global route
+     - +0.051 (A 150), +0.050 (B 150) at global route
+     - 3 gcell edges (A 150), 55 (B 150)
+     - not routed
+     - 985,794 (A 150), 1,093,200 (B 150), placed
+   * - 020
+     - ``b38f830``
+     - closure of the grade: RTL for the engines, the emitter and the frame-memory input, the four levels signed
+       off apart from the record
+     - as run 021
+     - as run 021
+     - 0
+     - as run 021
+     - 0 (A), 11 (B), 8 (A 150), 19 (B 150)
+     - 0
+     - as run 021
+   * - 021
+     - ``244853d``
+     - release 1.3: all four levels from a clean checkout, and the release runs
+     - 43,109 (A), 48,528 (B), 42,607 (A 150), 48,599 (B 150)
+     - +1.359 (A), +1.131 (B), +0.335 (A 150), +0.390 (B 150)
+     - 0
+     - +0.056 (A), +0.037 (B), +0.039 (A 150), +0.037 (B 150)
+     - as run 020
+     - 0
+     - 1,029,594 (A), 1,142,990 (B), 1,026,466 (A 150), 1,149,898 (B 150)
