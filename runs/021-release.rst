@@ -4,9 +4,9 @@ Run 021: release 1.3 from a clean checkout, the release runs and the kit's extra
 ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout of commit ``244853d``, with an empty build
 folder and an empty home, next to the locked limits, rebuilt all four levels from the RTL, ran the project's own
 checks on each, and started the four recording sign-off runs side by side. Revision A's two passed. Revision B's
-two were killed by the kernel's out-of-memory killer, since the four runs shared the machine's 47 GB with the four
-runs of the extra DRC rules below, and each sign-off run takes 5 to 10 GB at its peak. They ran again on the same
-build, two sign-off runs at a time from then on, after ``make compare`` and the hand-off views of all four levels
+two were killed by the kernel's out-of-memory killer, and so was each one's first run again, since the sign-off
+runs shared the machine's 47 GB with the four runs of the extra DRC rules below, and each takes 5 to 10 GB at its
+peak. They ran to the end on the same build with two sign-off runs at a time, after ``make compare`` and the hand-off views of all four levels
 had run. Then ``signoff run signoff/LEVEL.toml --release`` ran on the same build for each level, each with its own
 output folder.
 
