@@ -82,10 +82,10 @@ again on the same build. Then ``signoff run signoff/LEVEL.toml --release`` ran f
      - MODEL PASS, 4.2 / 2.4 ps
      - MODEL PASS, 5.8 / 1.1 ps
    * - the kit's extra DRC rules (``make extra-rules``)
-     - running when this was written
-     - not finished: stopped by the out-of-memory killer after 2 h of CPU
-     - running when this was written
-     - running when this was written
+     - 0 markers (292 rules)
+     - not finished: stopped by the memory limit after 2 h of CPU
+     - 0 markers (292 rules)
+     - 0 markers (292 rules)
 
 Figures
 =======
@@ -219,7 +219,9 @@ Open items
 * With four or five engines the window's gearbox absorbs much less read latency than the plan used to say, and
   five engines fall below one pixel a cycle; the shipped three engines absorb 99 cycles (review CR-03).
 * In test mode, a core-reset pulse must span a ``core_clk`` edge while response beats are owed (review CR-06).
-* The kit's extra DRC rules had not finished on three levels when this was written, and the run on revision B at 133 MHz was stopped by the machine's memory limit after 2 hours of CPU (run 021).
+* The kit's extra DRC rules did not finish on revision B at 133 MHz. The kernel stopped that run for memory after
+  2 hours of CPU, while the release runs shared the machine, and a run takes about 3.5 hours on one core. On the
+  three other levels the 292 rules gave no marker (run 021).
 * Sign-off's ``rtl`` check on revision B rests one compare point on random simulation, as in releases 1.1 and
   1.2.
 * Not run: the kit's density deck, since the block carries no metal fill. The chip top fills the whole die and

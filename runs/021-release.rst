@@ -33,7 +33,8 @@ four-state reset run, the clock report at 2% of each grade's period, the carried
 levels on revision A's floorplan (``CARRIED PASS``, 35,633 and 35,629 shapes), equivalence of revision A's placed
 netlist with the RTL (``make equiv``), and the timing-model comparison. ``goals`` passed in every run, with release
 1.2's power goals at 133 MHz. CI (``.ci/run`` on a clean clone of ``aadf830`` with an empty home, beside the release
-runs) passed in 18 minutes; a second CI run on the release commit is recorded below.
+runs) passed in 18 minutes, and again on ``7777b1f`` in 12 minutes. The commits after it change only documents
+and run records.
 
 Figures
 -------
@@ -152,6 +153,35 @@ The kit's extra DRC rules
 ``make extra-rules`` ran ``signoff``'s ``drc`` check with ``decks.extra_rules`` on, from a copy of each level's
 configuration, one level a core, side by side, on the final layouts of run 020, which are this run's.
 
-The runs had not finished when this was written. The run on revision B at 133 MHz was stopped by the kernel's out-of-memory killer after 2 hours 1 minute of CPU, while the release runs shared the machine.
+The kit's extra deck (292 rules, flat, on one core) reported no marker on three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Markers
+     - Time of the extra deck (s)
+   * - A, 133 MHz
+     - 0
+     - 12,000
+   * - B, 133 MHz
+     - not finished
+     - stopped after 2 h 1 min of CPU
+   * - A, 150 MHz
+     - 0
+     - 12,038
+   * - B, 150 MHz
+     - 0
+     - 12,697
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 12000.02 seconds
+
+The run on revision B at 133 MHz was stopped by the kernel's out-of-memory killer after 2 hours 1 minute of CPU,
+while the release runs shared the machine; sign-off reported ``error run: klayout exited with -9`` for the extra
+deck, and the main deck's items of that run passed. A run takes about 3.5 hours on one core, so it was not run
+again for this release, and it stays open. There was no marker to fix in the layout scripts.
 
 Not run: the kit's density deck, since the block carries no metal fill.
