@@ -300,10 +300,10 @@ faults below were fixed in the plan and the limits before the design work starte
      - run 019 (paths by class before the change), run 020 (after it), the locked testbench on both
        grades, and the 133 MHz grade's sign-off with its power goals (run 021)
 
-The RTL changes for the grade (``a00c598``, ``67d0c20``, ``d78c869``, ``93453cb``, ``b38f830``) then went through
-the plan's review once more, by a reviewer with only the specification, the interface specification and the
-change. It found no functional fault. Its findings were each worked again on the RTL, in simulation where the
-reviewer could not decide.
+The RTL changes for the grade (``a00c598``, ``67d0c20``, ``d78c869``, ``93453cb``, ``b38f830``) were then checked
+once more in the plan's review, with only the specification, the interface specification and the change at
+hand. No functional fault was found. Each finding was worked again on the RTL, in simulation where the
+specification and the change alone could not decide it.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ reviewer could not decide.
      - After a core reset alone, ``fm_rsp_ready`` now rises one edge later than in release 1.2, and the
        interface did not say so.
      - medium
-     - Simulation gave the edges (the reviewer's count was one edge late): with edge 1 the first with
+     - Simulation gave the edges, one earlier than the finding's count: with edge 1 the first with
        ``core_rst_n`` high, the guard opens after edge 2, the ready rises at edge 3 and the first owed
        beat is taken at edge 4 (edge 2 in test mode), one edge later than release 1.2. The interface
        gives these edges for both modes and both grades.
