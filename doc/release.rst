@@ -82,10 +82,10 @@ again on the same build. Then ``signoff run signoff/LEVEL.toml --release`` ran f
      - MODEL PASS, 4.2 / 2.4 ps
      - MODEL PASS, 5.8 / 1.1 ps
    * - the kit's extra DRC rules (``make extra-rules``)
-     - 0 markers (292 rules)
+     - 0 markers (292 rules), drc PASS
      - not finished: stopped by the memory limit after 2 h of CPU
-     - 0 markers (292 rules)
-     - 0 markers (292 rules)
+     - 0 markers, drc PASS
+     - 0 markers, drc PASS
 
 Figures
 =======

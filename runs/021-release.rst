@@ -179,6 +179,16 @@ The kit's extra deck (292 rules, flat, on one core) reported no marker on three 
    Number of DRC errors for maximum rule set: 0
    KLayout DRC run for maximum ruleSet completed in 12000.02 seconds
 
+Sign-off's ``drc`` check with the extra rules on (main deck, extra deck and wells) then passed on the three:
+
+.. code-block:: text
+
+   privas_scc:          PASS  drc          3 of 3 items passed, 15114 s
+   privas_scc_150:      PASS  drc          3 of 3 items passed, 15161 s
+   privas_scc_revb_150: PASS  drc          3 of 3 items passed, 16130 s
+   privas_scc_revb:     ERROR drc          2 of 3 items passed, 12904 s
+                        error run: klayout exited with -9: no output
+
 The run on revision B at 133 MHz was stopped by the kernel's out-of-memory killer after 2 hours 1 minute of CPU,
 while the release runs shared the machine; sign-off reported ``error run: klayout exited with -9`` for the extra
 deck, and the main deck's items of that run passed. A run takes about 3.5 hours on one core, so it was not run
