@@ -69,7 +69,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # Layout stages, each reading the database of the one before
 LAYOUT_COMMON := flow/settings.tcl flow/views.tcl tools/tools.mk tools/layout_hooks.tcl $(LIBERTY_FILES)
-floorplan_inputs := $(NETLIST) $(SDC_FILES)
+floorplan_inputs := $(NETLIST) $(SDC_FILES) flow/pins.txt
 scan_swap_inputs := $(LAYOUT_DIR)/floorplan.odb
 power_grid_inputs := $(LAYOUT_DIR)/scan_swap.odb
 global_place_inputs := $(LAYOUT_DIR)/power_grid.odb $(SDC_FILES) flow/clock_plan.tcl
