@@ -6,7 +6,10 @@ Privas-SCC is one flat hard block, ``privas_scc``, placed in the chip top betwee
 on the west, the DRAM controller on the north and the network packetizer on the east. Its outline is
 a rectangle of about 2:1 with the long side west to east: the die is 2,371.2 x 1,186.92 um, fixed at
 RTL freeze, and both revisions in both grades keep it together with the pin positions, the SRAM places
-and the supply grid. The abstract of each revision gives the exact outline and pins.
+and the supply grid. Since release 1.3 the floorplan places every pin from release 1.2's pin map
+(``flow/pins.txt``), so the pins do not move when the netlist changes, and a chip top built on release
+1.2's abstract takes release 1.3's without a change to its pins. The abstract of each revision gives the
+exact outline and pins.
 
 The block routes signals on Metal1 to Metal5 and its power grid on Metal5 and TopMetal1. TopMetal2
 belongs to the chip top, and the block puts nothing on it.
@@ -319,11 +322,11 @@ difference). In the netlist with supply pins the SRAMs' ``VDD!`` and ``VDDARRAY!
 Abstract
 --------
 
-The abstract has the block's outline (2,371.2 x 1,186.92 um), its 596 signal pins (131 on Metal2,
-347 on Metal3, 79 on Metal4 and 39 on Metal5) with their antenna values, obstructions on Metal1 to
+The abstract has the block's outline (2,371.2 x 1,186.92 um), its 596 signal pins (128 on Metal2,
+336 on Metal3, 82 on Metal4 and 50 on Metal5, as in release 1.2) with their antenna values, obstructions on Metal1 to
 Metal5, and the supply pins ``VDD`` and ``VSS`` as the TopMetal1 straps. The abstract writer merges
 the TopMetal1 shapes into one obstruction that also covers the straps, which would leave the chip top
-no room for its vias onto them. We cut the straps out of that obstruction, so the layer between them
+no room for its vias onto them. The view step cuts the straps out of that obstruction, so the layer between them
 stays blocked and the straps are open from TopMetal2.
 
 Constraints
@@ -340,11 +343,11 @@ differ from the block's own file:
 * Port budgets count from the clock pins. The block counts each budget from the mean clock arrival at
   its registers, so the script adds that arrival to input delays and subtracts it from output
   delays. The ``-max`` figures take the slow corner's arrival and the ``-min`` figures the fast
-  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.785`` and their 0 ns becomes
-  ``-min 0.808`` (revision A at 150 MHz, release 1.3).
+  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.719`` and their 0 ns becomes
+  ``-min 0.771`` (revision A at 150 MHz, release 1.3, run 022).
 
 The arrivals are measured on the routed layout under the block's own constraints, with each corner's
-parasitics, and are the same in both modes. Release 1.3 (run 021):
+parasitics, and are the same in both modes. Release 1.3 (run 022):
 
 .. list-table::
    :header-rows: 1
@@ -353,24 +356,25 @@ parasitics, and are the same in both modes. Release 1.3 (run 021):
      - ``core_clk``, slow / fast (ns)
      - ``ring_clk``, slow / fast (ns)
    * - A, 133 MHz (``privas_scc``)
-     - 1.808 / 0.805
-     - 1.062 / 0.459
+     - 1.932 / 0.851
+     - 0.976 / 0.418
    * - B, 133 MHz (``privas_scc_revb``)
-     - 1.904 / 0.825
-     - 0.824 / 0.347
+     - 1.958 / 0.858
+     - 0.790 / 0.341
    * - A, 150 MHz (``privas_scc_150``)
-     - 1.785 / 0.808
-     - 0.903 / 0.402
+     - 1.719 / 0.771
+     - 0.949 / 0.420
    * - B, 150 MHz (``privas_scc_revb_150``)
-     - 2.000 / 0.892
-     - 0.725 / 0.305
+     - 1.753 / 0.777
+     - 0.800 / 0.330
 
 Note that each figure holds at its own corner only, and read at the other corner it is off by the change in
 arrival (about 1.0 ns for ``core_clk``). Timing the flat layout with ``privas_scc.sdc`` at the slow corner
-therefore shows hold misses at inputs that the block's own constraints don't have: 242 in revision A at 133 MHz,
-the worst -0.492 ns at ``pix_data[22]``, 261 in revision B, 231 in revision A at 150 MHz and 245 in revision B at
-150 MHz, the worst -0.530 to -0.623 ns at ``fm_rsp_valid``. At the fast corner no port misses hold (all from
-``model_check/flat_*.txt`` of ``make check-model``, run 021).
+therefore shows hold misses at inputs that the block's own constraints don't have: 241 in revision A at 133 MHz,
+the worst -0.502 ns at ``pix_data[7]``, 290 in revision B (worst -0.725 ns at ``fm_rsp_data[108]``), 164 in
+revision A at 150 MHz (-0.420 ns at ``fm_rsp_data[94]``) and 213 in revision B at 150 MHz (-0.637 ns at
+``fm_rsp_valid``). At the fast corner no port misses hold (all from ``model_check/flat_*.txt`` of ``make
+check-model``, run 022).
 
 Timing model
 ------------
@@ -403,7 +407,7 @@ and compares the worst setup and hold slack of every port. For an output these a
 earliest clock-to-output. A port that is timed on one side only fails the check, and the resets are
 listed and left out. The tolerance is 10 ps, a fifth of the hold uncertainty. Of the 1,156 checks a
 corner, 20 belong to ``scan_en``, ``scan_mode`` and ``scan_in``, which are held by case analysis and
-read a slack of 0 on both sides. Run 021 (release 1.3) gave:
+read a slack of 0 on both sides. Run 022 (release 1.3) gave:
 
 .. list-table::
    :header-rows: 1
@@ -415,43 +419,43 @@ read a slack of 0 on both sides. Run 021 (release 1.3) gave:
      - Result
    * - A 133 MHz, slow
      - 1,156
-     - 2.4
-     - ``ring_out_data[1]`` setup
+     - 6.4
+     - ``pix_ready`` setup
      - MODEL PASS
    * - A 133 MHz, fast
      - 1,156
-     - 1.5
-     - ``pix_ready`` setup
+     - 1.6
+     - ``ring_in_ready`` setup
      - MODEL PASS
    * - B 133 MHz, slow
      - 1,156
-     - 3.9
-     - ``fm_req_addr[24]`` setup
+     - 3.5
+     - ``thru_out_data[105]`` hold
      - MODEL PASS
    * - B 133 MHz, fast
      - 1,156
-     - 2.4
-     - ``fm_req_addr[8]`` setup
+     - 2.6
+     - ``fm_req_addr[4]`` setup
      - MODEL PASS
    * - A 150 MHz, slow
      - 1,156
-     - 4.2
-     - ``cs_data[51]`` setup
+     - 2.7
+     - ``ring_in_data[2]`` hold
      - MODEL PASS
    * - A 150 MHz, fast
      - 1,156
-     - 2.4
+     - 1.6
      - ``pix_ready`` setup
      - MODEL PASS
    * - B 150 MHz, slow
      - 1,156
-     - 5.8
-     - ``pix_ready`` setup
+     - 3.9
+     - ``cs_data[30]`` setup
      - MODEL PASS
    * - B 150 MHz, fast
      - 1,156
-     - 1.1
-     - ``ring_in_valid`` setup
+     - 2.3
+     - ``cs_data[57]`` setup
      - MODEL PASS
 
 The check was seen to fail on a copy of the slow model with one setup value of ``pix_valid`` raised

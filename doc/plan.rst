@@ -824,7 +824,9 @@ the new grade also rebuilds the 133 MHz grade, which stays signed off at its own
 
 The grade's levels are ``privas_scc_150`` (revision A) and ``privas_scc_revb_150`` (revision B). Each
 synthesizes its own netlist at 6.66 ns and places and routes it on the 133 MHz grade's revision A
-database from the grid stage, as revision B does. The constraints are one file for both grades, which
+database from the grid stage, as revision B does. That database keeps release 1.2's pins: the
+floorplan places every pin from release 1.2's pin map (``flow/pins.txt``), not by the nets, so an RTL
+change moves no pin. The constraints are one file for both grades, which
 takes the core period from ``CORE_PERIOD``. Each level's sign-off configuration sets it, and make
 reads it from there, so the period is set in one place per level. ``make compare`` holds all three
 other final layouts to the 133 MHz grade's revision A.

@@ -233,3 +233,14 @@ the files beside this one.
      - as run 020
      - 0
      - 1,029,594 (A), 1,142,990 (B), 1,026,466 (A 150), 1,149,898 (B 150)
+   * - 022
+     - ``7cf45f7``
+     - release 1.3 on release 1.2's pins: all four levels from a clean checkout, the release runs, and the kit's
+       extra DRC rules on all four
+     - 42,929 (A), 48,575 (B), 42,368 (A 150), 48,721 (B 150)
+     - +1.065 (A), +1.198 (B), +0.360 (A 150), +0.378 (B 150)
+     - 0
+     - +0.039 (A), +0.033 (B), +0.031 (A 150), +0.035 (B 150)
+     - 0 (A), 7 (B), 7 (A 150), 1 (B 150)
+     - 0
+     - 1,028,347 (A), 1,149,745 (B), 1,032,399 (A 150), 1,149,181 (B 150)
