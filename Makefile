@@ -73,7 +73,8 @@ floorplan_inputs := $(NETLIST) $(SDC_FILES) flow/pins.txt
 scan_swap_inputs := $(LAYOUT_DIR)/floorplan.odb
 power_grid_inputs := $(LAYOUT_DIR)/scan_swap.odb
 global_place_inputs := $(LAYOUT_DIR)/power_grid.odb $(SDC_FILES) flow/clock_plan.tcl
-scan_stitch_inputs := $(LAYOUT_DIR)/global_place.odb
+spare_cells_inputs := $(LAYOUT_DIR)/global_place.odb
+scan_stitch_inputs := $(LAYOUT_DIR)/spare_cells.odb
 detail_place_inputs := $(LAYOUT_DIR)/scan_stitch.odb $(SDC_FILES) flow/clock_plan.tcl
 report_place_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC_FILES) flow/clock_plan.tcl
 
@@ -85,7 +86,7 @@ $(2): $(LAYOUT_DIR)/$(1).stamp
 	$$(call timed,$(1),$$(call run_layout,$(1),$(LAYOUT_DIR)),$(LAYOUT_DIR)/$(1).log)
 endef
 
-$(foreach stage,floorplan scan_swap power_grid global_place scan_stitch detail_place,\
+$(foreach stage,floorplan scan_swap power_grid global_place spare_cells scan_stitch detail_place,\
 	$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(stage).odb)))
 $(eval $(call layout_stage,report_place,$(LAYOUT_DIR)/reports/placed_metrics.txt))
 

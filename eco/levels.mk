@@ -61,7 +61,8 @@ $(2)_floorplan_inputs := $$($(2)_NETLIST) $$(START_LAYOUT_DIR)/floorplan.def eco
 $(2)_scan_swap_inputs := $$($(2)_LAYOUT)/floorplan.odb
 $(2)_power_grid_inputs := $$($(2)_LAYOUT)/scan_swap.odb $$(START_LAYOUT_DIR)/power_grid.def eco/start.tcl
 $(2)_global_place_inputs := $$($(2)_LAYOUT)/power_grid.odb $$(SDC_FILES) flow/clock_plan.tcl
-$(2)_scan_stitch_inputs := $$($(2)_LAYOUT)/global_place.odb
+$(2)_spare_cells_inputs := $$($(2)_LAYOUT)/global_place.odb
+$(2)_scan_stitch_inputs := $$($(2)_LAYOUT)/spare_cells.odb
 $(2)_detail_place_inputs := $$($(2)_LAYOUT)/scan_stitch.odb $$(SDC_FILES) flow/clock_plan.tcl
 $(2)_report_place_inputs := $$($(2)_LAYOUT)/detail_place.odb $$(SDC_FILES) flow/clock_plan.tcl
 $(2)_cts_inputs := $$($(2)_LAYOUT)/detail_place.odb $$(SDC_FILES)
@@ -74,7 +75,7 @@ $(2)_band_report_inputs := $$($(2)_LAYOUT)/route.odb
 
 $$(eval $$(call level_stage,$(2),floorplan,eco/floorplan.tcl,$$($(2)_LAYOUT)/floorplan.odb))
 $$(eval $$(call level_stage,$(2),power_grid,eco/power_grid.tcl,$$($(2)_LAYOUT)/power_grid.odb))
-$$(foreach stage,scan_swap global_place scan_stitch detail_place cts global_route route eco,\
+$$(foreach stage,scan_swap global_place spare_cells scan_stitch detail_place cts global_route route eco,\
 	$$(eval $$(call level_stage,$(2),$$(stage),flow/$$(stage).tcl,$$($(2)_LAYOUT)/$$(stage).odb)))
 $$(eval $$(call level_stage,$(2),report_place,flow/report_place.tcl,$$($(2)_LAYOUT)/reports/placed_metrics.txt))
 $$(eval $$(call level_stage,$(2),finish,flow/finish.tcl,$$($(2)_LAYOUT)/final.odb))

@@ -1,7 +1,7 @@
 # Scan chains stitched by location: scan_in[i] through its registers to scan_out[i]
 
 source [file join [file dirname [info script]] views.tcl]
-open_stage global_place
+open_stage spare_cells
 
 set block [ord::get_db_block]
 
@@ -42,7 +42,7 @@ proc clock_source {inst} {
 # Registers by clock domain
 set domains {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]] || [is_spare $inst]} continue
     lassign [clock_source $inst] clock inverted
     if {$inverted} {
         error "[$inst getName] takes the falling edge of $clock, which needs a chain of its own"

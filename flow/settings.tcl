@@ -83,6 +83,37 @@ set place_density 0.62
 set place_padding 1
 set place_timing_driven 1
 
+# Spare cells
+# Islands of one mix in the logic bands and the edge columns, named spare_NN_KIND; spare_pattern is the query
+# that the scan stitch and the checks use to leave them out. The pitch bounds the steps between island columns
+# and between island rows of a band.
+set spare_pattern spare_*
+set spare_mix {
+    flop_0 sg13g2_sdfrbpq_1
+    flop_1 sg13g2_sdfrbpq_1
+    mux2 sg13g2_mux2_1
+    xor2 sg13g2_xor2_1
+    andor sg13g2_a21o_1
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    inv sg13g2_inv_1
+    buf sg13g2_buf_1
+    tielo_0 sg13g2_tielo
+    tielo_1 sg13g2_tielo
+    tielo_2 sg13g2_tielo
+    tiehi sg13g2_tiehi
+}
+set spare_pitch 260.0
+set spare_band_minimum 150.0
+set spare_band_inset 10.0
+set spare_edge_inset 55.0
+set spare_island_width 33.6
+
+# Held by the floorplan check: the islands that the placement makes on this floorplan, and the farthest any
+# other standard cell may be from an island (the street cells beside the middle rows)
+set spare_islands 55
+set spare_reach 190.0
+
 # Scan
 # Every register is swapped for its scan twin, which has the same pins plus SCD and SCE.
 set scan_twins {

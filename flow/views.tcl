@@ -77,9 +77,43 @@ proc read_constraints {} {
     }
     with_output_to_variable messages { check_setup -verbose }
     puts -nonewline $messages
-    if {[string trim $messages] ne ""} {
-        error "constraints leave paths unchecked: [lindex [split [string trim $messages] \n] 0]"
+    set unchecked [spare_free_findings $messages]
+    if {[llength $unchecked]} {
+        error "constraints leave paths unchecked: [lindex $unchecked 0]"
     }
+}
+
+# Spare cells, by the one query that the stitch and the checks share
+proc is_spare {inst} {
+    global spare_pattern
+    string match $spare_pattern [$inst getName]
+}
+
+# Lines of a check_setup report, without the pins of spare cells, whose flops have no clock by design. A heading
+# whose every pin is a spare's goes too.
+proc spare_free_findings {messages} {
+    global spare_pattern
+    set findings {}
+    set heading ""
+    set pins {}
+    foreach line [concat [split [string trim $messages] \n] [list ""]] {
+        if {[string match "  *" $line] || [string match "\t*" $line]} {
+            if {![string match $spare_pattern [string trim $line]]} {
+                lappend pins [string trim $line]
+            }
+            continue
+        }
+        if {$heading ne "" && [llength $pins]} {
+            lappend findings "$heading [lindex $pins 0]"
+        }
+        set heading [string trim $line]
+        set pins {}
+        if {$heading ne "" && ![regexp {^(Warning|Error)?.*(register|endpoint|pin|clock)} $heading]} {
+            lappend findings $heading
+            set heading ""
+        }
+    }
+    return $findings
 }
 
 # Nets of a port and of a cell's output, made where there is none yet

@@ -299,17 +299,92 @@ check macro_overlap {
 check cells {
     set cells {}
     set flops {}
+    set spares {}
     set cell_area 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
         lappend cells $inst [macro_box_of $inst]
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / 1e6}]
-        if {[regexp {^sg13g2_s?df} [$master getName]]} {
+        if {[string match $spare_pattern [$inst getName]]} {
+            lappend spares $inst
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / 1e6}]
+        } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
             lappend flops $inst
         }
     }
-    list [expr {[llength $cells] > 0}] "[expr {[llength $cells] / 2}] cells, [format %.0f $cell_area] um2, [llength $flops] flops"
+    list [expr {[llength $cells] > 0}] \
+        "[expr {[llength $cells] / 2}] cells, [format %.0f $cell_area] um2, [llength $flops] flops, spares apart: [llength $spares] cells, [format %.0f $spare_area] um2"
+}
+
+# Spare islands: the mix of each island, their count, the pitch between neighbours, and the distance from every
+# other standard cell to the nearest island
+check spare_islands {
+    set islands {}
+    foreach inst $spares {
+        if {![regexp {^(spare_\d+)_(.+)$} [$inst getName] -> island kind]} {
+            error "spare [$inst getName] is not named spare_NN_KIND"
+        }
+        dict lappend islands $island [list $kind [[$inst getMaster] getName] [$inst getBBox]]
+    }
+    set mix [lsort [lmap {kind master} $spare_mix { list $kind $master }]]
+    set wrong {}
+    set boxes {}
+    dict for {island members} $islands {
+        if {[lsort [lmap member $members { lrange $member 0 1 }]] ne $mix} {
+            lappend wrong $island
+        }
+        set x1 [tcl::mathfunc::min {*}[lmap member $members { [lindex $member 2] xMin }]]
+        set y1 [tcl::mathfunc::min {*}[lmap member $members { [lindex $member 2] yMin }]]
+        set x2 [tcl::mathfunc::max {*}[lmap member $members { [lindex $member 2] xMax }]]
+        set y2 [tcl::mathfunc::max {*}[lmap member $members { [lindex $member 2] yMax }]]
+        lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    if {[llength $boxes] < 2} {
+        return [list 0 "[llength $boxes] islands, $spare_islands expected"]
+    }
+
+    # Pitch: the largest gap from an island's centre to its nearest neighbour's
+    set centres [lmap box $boxes { list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}] }]
+    set pitch 0.0
+    foreach centre $centres {
+        set nearest Inf
+        foreach other $centres {
+            if {$other eq $centre} continue
+            set nearest [expr {min($nearest, hypot([lindex $other 0] - [lindex $centre 0], [lindex $other 1] - [lindex $centre 1]))}]
+        }
+        set pitch [expr {max($pitch, $nearest / 1000.0)}]
+    }
+
+    # Reach: from each cell's centre to the nearest point of an island, in um
+    set reach 0.0
+    set farthest ""
+    set beyond 0
+    foreach {cell box} $cells {
+        if {[string match $spare_pattern [$cell getName]]} continue
+        set x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+        set y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+        set nearest Inf
+        foreach island $boxes {
+            lassign $island x1 y1 x2 y2
+            set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+            set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+            set nearest [expr {min($nearest, hypot($dx, $dy))}]
+        }
+        set nearest [expr {$nearest / 1000.0}]
+        if {$nearest > $spare_reach} {
+            incr beyond
+        }
+        if {$nearest > $reach} {
+            set reach $nearest
+            set farthest "[$cell getName] at ([um [expr {int($x)}]], [um [expr {int($y)}]])"
+        }
+    }
+    list [expr {[dict size $islands] == $spare_islands && [llength $wrong] == 0 && $pitch <= $spare_pitch && $beyond == 0}] \
+        [format "%d islands (%d expected)%s, nearest-neighbour pitch up to %.0f um (limit %.0f), every cell within %.0f um (limit %.0f; farthest %s)%s" \
+            [dict size $islands] $spare_islands [expr {[llength $wrong] ? ", wrong mix in [sample $wrong]" : ", each of the full mix"}] \
+            $pitch $spare_pitch $reach $spare_reach $farthest [expr {$beyond ? ", $beyond cells beyond the limit" : ""}]]
 }
 
 check keep_outs {

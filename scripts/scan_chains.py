@@ -6,6 +6,9 @@ import sys
 
 CHAINS = 8
 
+# Spare cells, named as flow/settings.tcl's spare_pattern gives them, are left out of the count
+SPARE_PREFIX = "spare_"
+
 # Output pin of each cell family that a chain may pass
 OUTPUTS = {"sdf": "Q", "buf": "X", "dlygate": "X", "and2": "X", "inv": "Y"}
 
@@ -122,7 +125,9 @@ def main():
     netlist, plusargs = sys.argv[1:]
     instances, loads = read_netlist(netlist)
     enables = enable_nets(instances, loads)
-    flops = {name for name, (cell, _) in instances.items() if family(cell) == "sdf"}
+    flops = {name for name, (cell, _) in instances.items()
+             if family(cell) == "sdf" and not name.lstrip("\\").startswith(SPARE_PREFIX)}
+    spares = sum(1 for name in instances if name.lstrip("\\").startswith(SPARE_PREFIX))
 
     # A broken chain gets length 0, which the simulation then reports against what it measures.
     lines = [f"+scan_flops={len(flops)}"]
@@ -134,7 +139,7 @@ def main():
         state = f"broken, {problem}" if problem else ("inverting" if inverted else "scan_in to scan_out")
         print(f"chain {chain}: {length} flops traced, {state}")
         lines += [f"+traced_length_{chain}={length}", f"+traced_invert_{chain}={inverted if not problem else 0}"]
-    print(f"netlist: {len(flops)} scan flops, {len(flops - chained)} in no traced chain")
+    print(f"netlist: {len(flops)} scan flops, {len(flops - chained)} in no traced chain, {spares} spare cells left out")
 
     with open(plusargs, "w") as out:
         out.write("\n".join(lines) + "\n")
