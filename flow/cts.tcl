@@ -105,16 +105,30 @@ proc sram_mean_arrival {corner} {
 }
 
 # Advance of the SRAM branch on the registers
-# Each round puts one buffer at the root of the side that is early by more than the tolerance.
+# Each round puts one buffer at the root of the side that is early, until the advance lies within half the
+# tolerance of the plan. A buffer moves it by about 0.1 ns, so a round that leaves it farther from the plan is
+# taken back and the loop ends. The extracted wires of the final layout add up to 0.07 ns, which a stop at the
+# edge of the full tolerance left outside the clock report's 0.15 ns with the spare cells in place.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set advance_tolerance 0.1
 set advance_buffer sg13g2_buf_8
+proc take_back_buffer {buffer pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $buffer]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+set advance [expr {[mean_clock_arrival core_clk slow] - [sram_mean_arrival slow]}]
 for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set advance [expr {[mean_clock_arrival core_clk slow] - [sram_mean_arrival slow]}]
     puts [format "SRAM clock advance at the slow corner: %.3f ns" $advance]
-    if {abs($advance - $sram_clock_advance) <= $advance_tolerance} break
+    if {abs($advance - $sram_clock_advance) <= $advance_tolerance / 2} break
     if {$advance > $sram_clock_advance} {
         set late_side [$sram_root findITerm A]
     } else {
@@ -123,6 +137,15 @@ for {set round 0} {$round < 6} {incr round} {
     set pin "[[$late_side getInst] getName]/[[$late_side getMTerm] getName]"
     insert_buffer -buffer_cell $advance_buffer -load_pins [get_pins $pin] \
         -buffer_name clock_delay_$round -net_name clock_delay_$round
+    estimate_parasitics -placement
+    set next [expr {[mean_clock_arrival core_clk slow] - [sram_mean_arrival slow]}]
+    if {abs($next - $sram_clock_advance) >= abs($advance - $sram_clock_advance)} {
+        take_back_buffer clock_delay_$round $pin
+        estimate_parasitics -placement
+        puts [format "SRAM clock advance %.3f ns with clock_delay_$round, taken back" $next]
+        break
+    }
+    set advance $next
     detailed_placement
 }
 if {abs($advance - $sram_clock_advance) > $advance_tolerance} {

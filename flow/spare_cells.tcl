@@ -156,8 +156,8 @@ proc row_at {x y} {
 
 # Islands
 # Two rows of cells: the flops side by side, and the gates and ties beside each other below them. Spares are
-# FIRM, so legalization and repair place the logic around them and never move them. Inputs are tied low and
-# outputs left open. The flops stay in reset with their clock at 0, so they load no tree and never switch.
+# FIRM, so legalization and repair place the logic around them and never move them. Inputs are tied and
+# outputs left open. The flops' clock and data are tied low, so they load no tree and never switch.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [$db findMaster sg13g2_tielo]
@@ -209,13 +209,24 @@ foreach site $sites {
     }
 
     # Ties, at most eight inputs each
+    # The flops' reset pins take the island's tie-high, so every spare is joined in the base and a change only
+    # moves wires. A flop then holds an unknown value, which nothing reads.
     set inputs {}
+    set resets {}
     foreach inst $placed {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                lappend resets $iterm
+            } else {
                 lappend inputs $iterm
             }
         }
+    }
+    set high [odb::dbNet_create $block ${name}_high]
+    [[$block findInst ${name}_tiehi] findITerm L_HI] connect $high
+    foreach iterm $resets {
+        $iterm connect $high
     }
     set tie_index 0
     for {set first 0} {$first < [llength $inputs]} {incr first 8} {

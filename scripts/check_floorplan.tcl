@@ -602,7 +602,7 @@ proc scan_ends {start} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend ends $inst
-            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)_} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate\w*|inv)_} $master]} {
                 lappend queue [output_net $inst]
             } elseif {[regexp {^sg13g2_and2_} $master]} {
                 foreach pin [$inst getITerms] {
@@ -765,6 +765,8 @@ proc in_range {name range} {
     expr {[level $name] >= [level $bottom] && [level $name] <= [level $top]}
 }
 
+# Signal wires on a routed layout, too: a via is judged by its top layer, since Via1 lands on the cells' Metal1 pins
+# and the router starts a path on Metal1 at each such via
 check signal_layers {
     if {![regexp {^(\w+)-(\w+)$} $signal_layers -> bottom top]} {
         error "cannot read signal_layers $signal_layers"
@@ -790,22 +792,30 @@ check signal_layers {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         incr routed
+        # A wire is a run of two or more points on its layer; a single point is where a via starts
         $decoder begin [$net getWire]
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            set layers {}
-            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-                set layers [list [[$decoder getLayer] getName]]
-            } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-                set via [$decoder getTechVia]
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-                set via [$decoder getVia]
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            }
-            foreach layer $layers {
-                if {![in_range $layer [list $bottom $top]]} {
+        set layer ""
+        set points 0
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                incr points
+                if {$points == 2 && $layer ne "" && ![in_range $layer [list $bottom $top]]} {
                     lappend wrong "[$net getName] on $layer"
                 }
+                continue
+            }
+            set points 0
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+                set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set layer [[$via getTopLayer] getName]
+                if {![in_range $layer [list $bottom $top]]} {
+                    lappend wrong "[$net getName] via to $layer"
+                }
+                set points 1
             }
         }
     }
