@@ -53,7 +53,8 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=config",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=cut_frame"
     ]
   },
   "spec": "doc/plan.rst",

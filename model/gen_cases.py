@@ -223,7 +223,7 @@ class Case:
     def frame(self, pixels, buffer, cfg, commit=1, **options):
         entry = dict(pixels=pixels, buffer=buffer, registers=cfg, commit=commit, extra_commits=0,
                      event_before=NONE, event_during=NONE, event_pixels=0, junk_pixels=0, idle_cycles=0,
-                     readback=0, overlap=0)
+                     readback=0, overlap=0, cut=None)
         entry.update(options)
         self.frames.append(entry)
         return entry
@@ -276,11 +276,15 @@ def build(case):
     # Model each session as frames coded right after a core reset
     stream = []
     for number, members in enumerate(sessions):
-        frames = [dict(pixels=case.frames[i]["pixels"], buffer=case.frames[i]["buffer"], cfg=case.frames[i]["cfg"])
-                  for i in members]
+        frames = [dict(pixels=case.frames[i]["pixels"], buffer=case.frames[i]["buffer"], cfg=case.frames[i]["cfg"],
+                       cut=case.frames[i]["cut"]) for i in members]
         for index, trace in zip(members, model.trace_session(frames, case.num_engines, case.revision)):
             entry = case.frames[index]
-            entry["coded"] = int(trace.coded)
+            # The testbench decodes and compares the tiles of a coded frame, and expects a coded frame of the last
+            # session to arrive whole. A frame cut inside tile 0 sends nothing, so it counts as not coded.
+            entry["coded"] = int(trace.coded and bool(trace.tiles))
+            if entry["cut"] is not None and entry["coded"] and number == len(sessions) - 1:
+                raise ValueError("%s: frame %d is cut after a tile in the last session" % (case.name, index))
             entry["tiles"] = trace.tiles
             entry["number"] = trace.frame_number if trace.coded else 0
             entry["prev_valid"] = int(trace.prev_valid) if trace.coded else 0
@@ -289,7 +293,10 @@ def build(case):
                        if cfg.engine_enable[e] & 1 and not cfg.engine_this_frame[e] & 1]
             entry["refill"] = int(bool(entry["prev_valid"] and engines))
             entry["refill_base"] = cfg.base(entry["buffer"] ^ 1) if entry["refill"] else 0
-            if not trace.coded:
+            # The testbench takes the tiles a frame may refill from its pixel count
+            if entry["refill"] and entry["cut"] is not None:
+                raise ValueError("%s: frame %d is cut while it refills" % (case.name, index))
+            if not entry["coded"]:
                 continue
             first, last, word = trace.words[0]
             stream.append((number, trace.frame_number, 0xFFFF, first, last, word))
@@ -299,7 +306,7 @@ def build(case):
 
     # Status after the run
     last_session = [case.frames[i] for i in sessions[-1] if case.frames[i]["coded"]]
-    case.knobs["last_frames"] = len(last_session) % 256
+    case.knobs["last_frames"] = sum(entry["cut"] is None for entry in last_session) % 256
     case.knobs["last_prev_valid"] = last_session[-1]["prev_valid"] if last_session else 0
     return sessions, stream
 
@@ -317,7 +324,7 @@ def write_case(case, directory):
                              % (case.name, width, height, cfg.tiles_wide(), cfg.tiles_high()))
         values = dict(entry)
         values["pixel_offset"] = len(pixels)
-        values["pixel_count"] = 256 * width * height
+        values["pixel_count"] = entry["cut"] or 256 * width * height
         values["capture_base"] = cfg.base(entry["buffer"])
         values["width"] = width
         values["height"] = height
@@ -328,7 +335,7 @@ def write_case(case, directory):
         record += [entry["refill"], entry["refill_base"]]
         record += [0] * (FRAME_WORDS - len(record))
         frame_lines += ["%08x" % value for value in record]
-        pixels += model.pixel_stream(entry["pixels"], width, height)
+        pixels += model.pixel_stream(entry["pixels"], width, height)[:values["pixel_count"]]
 
     run = dict(case.knobs)
     run.update(num_engines=case.num_engines, frames=len(case.frames), pixels=len(pixels), words=len(stream),
@@ -595,6 +602,40 @@ def case_config(num_engines):
     return case
 
 
+def case_cut_frame(num_engines):
+    """Frames cut short by the next pix_sof inside a tile, on a tile boundary and inside tile 0, with the next
+    frame offered at once or after new registers. A core reset ends the first group, since the testbench expects
+    every coded frame of the last session whole."""
+    rng = random.Random(11)
+    case = Case("cut_frame", num_engines, latency_min=20, latency_max=40, sink_stall_percent=20,
+                pixel_gap_percent=10, timeout_us=3000)
+    width, height = 3, 2
+    cfg = config(width, height, [(2, 1), "this", (-3, 0), None, None][:num_engines])
+    moved = config(width, height, [(-1, 2), "this", (-3, 0), None, None][:num_engines])
+    frames = [desktop(rng, width, height)]
+    for _ in range(12):
+        frames.append(scrolled(frames[-1], [(0, 16, 2, 1), (16, 32, -1, 2)], rng))
+
+    # The testbench bounds a frame's refills by its pixel count, so a cut frame must not refill. Each one repeats the
+    # buffer of the frame before it, and the frame after a cut has PREV_VALID low.
+    case.frame(frames[0], 0, cfg)
+    case.frame(frames[1], 0, cfg, commit=0, cut=2 * 256 + 100)
+    case.frame(frames[2], 1, cfg, commit=0)
+    case.frame(frames[3], 1, cfg, commit=0, cut=3 * 256)
+    case.frame(frames[4], 0, moved)
+    case.frame(frames[5], 1, moved, commit=0)
+    case.frame(frames[6], 1, moved, commit=0, cut=100)
+    case.frame(frames[7], 0, moved, commit=0)
+    case.frame(frames[8], 1, moved, commit=0)
+
+    # After a core reset, a frame cut after its first pixel
+    case.frame(frames[9], 0, moved, commit=0, event_before=CORE_RESET, junk_pixels=20)
+    case.frame(frames[10], 0, moved, commit=0, cut=1)
+    case.frame(frames[11], 1, moved, commit=0)
+    case.frame(frames[12], 0, moved, commit=0)
+    return case
+
+
 # Revision B
 
 def colors_tile(colors, counts=None):
@@ -790,7 +831,8 @@ def case_test_mode(num_engines):
 
 
 CASES = [case_workload, case_random, case_screen, case_tag_wrap, case_stalls, case_reset_core, case_reset_ring,
-         case_ring, case_config, case_test_mode, case_revb_palette, case_revb_config, case_revb_workload]
+         case_ring, case_config, case_test_mode, case_cut_frame, case_revb_palette, case_revb_config,
+         case_revb_workload]
 
 
 def rtl_engines(root):

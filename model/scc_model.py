@@ -100,12 +100,20 @@ class Frame:
     pixels: list
     buffer: int = 0
     cfg: Config = field(default_factory=Config)
+    cut: int = None
 
 
 def frame_part(frame, name):
     if isinstance(frame, dict):
         return frame[name]
     return getattr(frame, name)
+
+
+def frame_cut(frame):
+    """Pixels taken before the next pix_sof cut the frame short, or None for a whole frame."""
+    if isinstance(frame, dict):
+        return frame.get("cut")
+    return frame.cut
 
 
 def as_config(value):
@@ -651,13 +659,20 @@ def trace_session(frames, num_engines=NUM_ENGINES, revision="A"):
         height = cfg.tiles_high()
         if len(pixels) != TILE_SIZE * height or any(len(line) != TILE_SIZE * width for line in pixels):
             raise ValueError("frame %d: pixels do not match %dx%d tiles" % (index, width, height))
+        cut = frame_cut(frame)
+        if cut is not None and not 0 < cut < TILE_PIXELS * width * height:
+            raise ValueError("frame %d: cut after %d of %d pixels" % (index, cut, TILE_PIXELS * width * height))
+        tiles_sent = width * height if cut is None else cut // TILE_PIXELS
         prev_valid = (previous is not None and previous[0].geometry() == cfg.geometry()
                       and previous[1] != buffer)
         # revision A sends PALETTE_EN as 0 whatever the register holds
         palette_en = cfg.palette_en & 1 if revision == "B" else 0
         header = frame_header_word(width, height, frame_number, prev_valid, num_engines, palette_en)
         trace = FrameTrace(index, True, frame_number, prev_valid, width, height, header, cfg, buffer)
-        trace.words = packet_words(format(header, "064b"), first=True)
+
+        # The header goes out ahead of tile 0, so a frame cut inside tile 0 sends nothing but still takes a number
+        if tiles_sent:
+            trace.words = packet_words(format(header, "064b"), first=True)
 
         # tiles
         lookups = cache_lookups(pixels, width, height)
@@ -665,6 +680,8 @@ def trace_session(frames, num_engines=NUM_ENGINES, revision="A"):
         for ty in range(height):
             for tx in range(width):
                 number = ty * width + tx
+                if number >= tiles_sent:
+                    break
                 tile = encode_tile(pixels, reference, cfg, tx, ty, prev_valid, lookups[number], num_engines,
                                    revision)
                 tile.sequence = sequence
@@ -677,7 +694,7 @@ def trace_session(frames, num_engines=NUM_ENGINES, revision="A"):
                 sequence += 1
 
         traces.append(trace)
-        previous = (cfg, buffer, pixels)
+        previous = (cfg, buffer, pixels) if cut is None else None
         frame_number = (frame_number + 1) & 0xFFFF
     return traces
 
@@ -1345,6 +1362,32 @@ def cut_stream(words, failures):
     check(decode_stream(restart, 4) == [blank(1, 1, (9, 9, 9))], "restart alone differs", failures)
 
 
+def cut_frames(font, failures):
+    """Frames cut short by the next pix_sof inside tile 2, on a tile boundary and inside tile 0."""
+    rng = random.Random(6)
+    cfg = engines_config(3, 2, ["this", (1, 0)])
+    pictures = [screen(rng, font, 3, 2)]
+    for _ in range(5):
+        pictures.append(shifted(pictures[-1], 1, 0, rng))
+    cuts = [None, 600, None, 512, 100, None]
+    frames = [Frame(picture, index & 1, cfg, cut) for index, (picture, cut) in enumerate(zip(pictures, cuts))]
+    traces = trace_session(frames, 3)
+    check([trace.prev_valid for trace in traces] == [False, True, False, True, False, False],
+          "PREV_VALID around cut frames", failures)
+    check([len(trace.tiles) for trace in traces] == [6, 2, 6, 2, 0, 6] and not traces[4].words,
+          "tiles sent of cut frames", failures)
+    words = [word for trace in traces for word in trace.words]
+    try:
+        decoded = decode_frames(words, 3)
+    except DecodeError as error:
+        check(False, "cut frames: %s" % error, failures)
+        return
+    check([(frame.frame_number, frame.complete) for frame in decoded]
+          == [(0, True), (1, False), (2, True), (3, False), (5, True)], "numbers of cut frames", failures)
+    check(decoded[1].pixels[5][:32] == pictures[1][5][:32] and decoded[1].pixels[5][32] is None,
+          "complete tiles of a cut frame", failures)
+
+
 def self_test():
     failures = []
     rng = random.Random(5)
@@ -1359,6 +1402,7 @@ def self_test():
     run_session("small", small_frames, 3, failures, totals)
     run_session("five", five_frames, 5, failures, totals)
     cut_stream(desktop, failures)
+    cut_frames(font, failures)
 
     # revision B
     palette_answers(failures)
