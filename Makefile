@@ -294,3 +294,6 @@ include views.mk
 
 # Levels on revision A's floorplan
 include eco/levels.mk
+
+# Release 1.4's change of function on both revisions: sources, and the metal-only change of the layouts
+include eco/eco1.mk

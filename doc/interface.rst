@@ -337,12 +337,14 @@ stores and reads back all 8 bits, including the bits that have no effect.
      - ``PARAMS``
      - RO
      - see bits
-     - [7:4] revision (0 in revision A, 1 in revision B), [3] 0, [2:0] ``NUM_ENGINES``
+     - [7:4] revision (0 in revision A, 1 in revision B), [3] 1 where ``CACHE_OFF`` exists and 0
+       otherwise, [2:0] ``NUM_ENGINES``
    * - 0x02
      - ``CTRL``
      - RW
      - 0x00
-     - [0] ``ENABLE``, [1] ``PALETTE_EN`` (without effect in revision A)
+     - [0] ``ENABLE``, [1] ``PALETTE_EN`` (without effect in revision A), [2] ``CACHE_OFF``
+       (see Cache off, without effect where ``PARAMS`` bit 3 reads 0)
    * - 0x03
      - ``WIDTH``
      - RW
@@ -561,8 +563,8 @@ Color cache
 The cache has 256 entries, indexed by the hash
 h = R xor {G[6:0], G[7]} xor {B[5:0], B[7:6]}. Pixel i hits when entry h of pixel i holds its color,
 where the entries have been written by every earlier pixel of the same frame. Every pixel writes its
-color at its hash after its own lookup, whatever its token kind. The cache is empty at the start of
-every frame.
+color at its hash after its own lookup, whatever its token kind and whatever ``CACHE_OFF``. The cache
+is empty at the start of every frame.
 
 Match engines
 -------------
@@ -600,7 +602,7 @@ of every tile. Each pixel takes the first of these that applies:
 
 1. MATCH(L), if L is an engine and engine L hits,
 2. MATCH of the lowest-numbered engine that hits, if any engine hits,
-3. CACHE(h), if the cache hits,
+3. CACHE(h), if the cache hits and the frame's ``CACHE_OFF`` is low,
 4. RESIDUAL.
 
 L becomes the chosen engine after a MATCH, and none otherwise. For example, with engines 0 and 2
@@ -978,6 +980,36 @@ one tile to the next.
    * - transformed pixels of the tile
      - inside one tile only, for the predictor
 
+Cache off
+=========
+
+Release 1.4 adds ``CACHE_OFF`` (``CTRL`` bit 2) to both revisions of the 133 MHz grade. Software can
+tell that a design has it from ``PARAMS`` bit 3, which reads 1. Elsewhere (the 150 MHz grade and
+earlier releases) bit 2 is stored and read back without effect, and ``PARAMS`` bit 3 reads 0.
+
+When the frame's configuration snapshot has ``CACHE_OFF`` set, no pixel of the frame is coded as
+CACHE. The choice takes the cache as missing, so a pixel that would have been CACHE(h) becomes the
+RESIDUAL that it would be with no cache at all, and KIND[1] is 0 in every tile of the frame. Nothing
+else changes. The cache is still looked up and written by every pixel, the predictor and the
+residuals are the same, and the stream format has no new field, so the frame header does not show the
+bit. A decoder without a color cache can therefore decode such a frame, and a decoder with one
+decodes it as any other frame. For example, a pixel in row 0 that repeats its left neighbour with no
+engine hitting is CACHE(h) with the bit low, and RESIDUAL with three residuals of class 0 with the bit
+set.
+
+``CACHE_OFF`` reaches the core like every other configuration bit. ``COMMIT`` publishes it, the frame's
+snapshot takes it at the frame start, and the bit then travels with every tile of the frame to the
+choice. All pixels of a frame use the frame's own value. That holds for the last pixels too when the
+next frame's first pixel is already waiting at the port, although the core then takes the next snapshot
+before those pixels are coded. A reset acts on it as on ``PALETTE_EN``. A core reset clears the core's
+copy to 0 until the ring side publishes its committed bank again, and a ring reset returns ``CTRL`` to 0
+while the frame in progress keeps its snapshot.
+
+In revision B the palette gather and the palette code are unchanged. The choice of the tile type
+compares P with the length L of the tile's CODED or RAW packet, which in a frame with ``CACHE_OFF``
+set holds no CACHE token. With both bits set, the tile type follows the rule under Choice of the tile
+type with that L.
+
 Frame memory
 ============
 
@@ -1175,6 +1207,10 @@ the order is not specified and the stream is the same either way.
    * - ``COMMIT`` that changes ``PALETTE_EN`` while a frame is coded
      - The frame keeps the value of its snapshot in every tile, and the new value applies from a later
        frame by the rule above. A frame never mixes the two values.
+   * - ``COMMIT`` that changes ``CACHE_OFF`` while a frame is coded
+     - As for ``PALETTE_EN``. The frame keeps its snapshot's value up to its last pixel, also when
+       the next frame's first pixel waits at the port as the last one is taken, and the new value
+       applies from a later frame.
    * - palette lookup of a pixel and the entry that the previous pixel added
      - The pixel sees the entries added by every earlier pixel of its tile. A pixel with the color that
        the previous pixel added gets that index and is not new.
