@@ -224,17 +224,19 @@ reset-x:
 include scripts/compare.mk
 include scripts/library.mk
 
-# Sign-off of both revisions at both grades from the sources to GDS, with the project's own checks, the comparison
-# of the layouts and the hand-off views of each
-# Revision A's grid stage and revision B's sources come first. The four levels are then made side by side, each
-# with THREADS threads.
-LEVELS := privas_scc privas_scc_revb privas_scc_150 privas_scc_revb_150
+# Sign-off of both revisions at both grades from the sources to GDS, and of the two changed levels on their
+# bases, with the project's own checks, the comparison of the layouts and the hand-off views of each
+# Revision A's grid stage and revision B's sources come first. The four base levels are then made side by side,
+# each with THREADS threads, and the two changed levels after them.
+LEVELS := privas_scc privas_scc_revb privas_scc_150 privas_scc_revb_150 privas_scc_eco1 privas_scc_revb_eco1
 LEVEL_SIGNOFFS := signoff-reva signoff-revb signoff-a150 signoff-b150
+CHANGED_SIGNOFFS := signoff-eco1 signoff-revb-eco1
 
 .PHONY: signoff signoff-reva $(addprefix views-,$(LEVELS))
 signoff:
-	$(MAKE) $(LAYOUT_DIR)/power_grid.odb revb-src
+	$(MAKE) $(LAYOUT_DIR)/power_grid.odb revb-src eco1-src revb-eco1-src
 	$(MAKE) -j4 $(LEVEL_SIGNOFFS)
+	$(MAKE) -j2 $(CHANGED_SIGNOFFS)
 	$(MAKE) compare
 	$(MAKE) -j4 $(addprefix views-,$(LEVELS))
 
@@ -297,3 +299,7 @@ include eco/levels.mk
 
 # Release 1.4's change of function on both revisions: sources, and the metal-only change of the layouts
 include eco/eco1.mk
+include eco/eco1_layout.mk
+
+# Mask layers of the metal-only levels
+include eco/masks.mk

@@ -1,8 +1,8 @@
-# The 133 MHz grade's revision B and both revisions of the 150 MHz grade against the 133 MHz grade's revision A:
-# outline, rows, pins, SRAM places and grid
+# The 133 MHz grade's revision B, both revisions of the 150 MHz grade and the two changed levels against the
+# 133 MHz grade's revision A: outline, rows, pins, SRAM places and grid
 
 REFERENCE_DEF ?= build/privas_scc/layout/final.def
-COMPARED_LEVELS := privas_scc_revb privas_scc_150 privas_scc_revb_150
+COMPARED_LEVELS := privas_scc_revb privas_scc_150 privas_scc_revb_150 privas_scc_eco1 privas_scc_revb_eco1
 
 # The DEFs are taken as they stand, so a caller such as signoff must build every level first.
 .PHONY: compare $(addprefix compare-,$(COMPARED_LEVELS))
