@@ -48,6 +48,50 @@ write path straight through the block. The port budgets that the neighbours must
 port timing table of the specification. They are counted from the mean clock arrival at the block's
 port registers, with ``sg13g2_buf_4`` as the assumed driver and 10 fF as the assumed load.
 
+Four buses are not in bit order along their edge. They keep the places that release 1.2's pin placer chose
+by their nets, which the pin map (``flow/pins.txt``, written by ``scripts/pin_map.py``) holds for every
+release. The chip top must route them bit by bit to the pins as placed and leave room near the edge for
+the bits to cross. Each bus uses two layers, and where two bits share a position along the edge they sit
+one on each layer. Positions lie on a 0.84 um grid on the west and east edges and a 0.96 um grid on the
+north edge. The span gives the centres of the first and last pin, measured from the block's south-west
+corner. The abstract and the pin map give the place of every bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Edge
+     - Layers
+     - Span (um)
+     - Positions (with two bits)
+     - Order of the bits
+   * - ``pix_data`` (24)
+     - west
+     - Metal3, Metal5
+     - 351.54 to 361.62
+     - 13 (11)
+     - From north to south 0, 10 to 19, 1, 20 to 23, 2 to 9, alternating between the layers.
+   * - ``cs_data`` (64)
+     - east
+     - Metal3, Metal5
+     - 229.74 to 361.62
+     - 49 (15)
+     - No order. Most of bits 44 to 63 sit at the south end (63 is the southernmost), and most of bits
+       25 to 39 at the north end, together with bit 0.
+   * - ``fm_req_addr`` (28)
+     - north
+     - Metal2, Metal4
+     - 706.08 to 726.24
+     - 15 (13)
+     - From west to east 16 to 27 in no order, then 2, 3, 1, 0, 7, 6, 5, 4, then 10 to 14 in no order,
+       and 8, 9 and 15 after a gap of 7.68 um.
+   * - ``fm_rsp_data`` (128)
+     - north
+     - Metal2, Metal4
+     - 746.40 to 886.56
+     - 82 (46)
+     - No order. Bits from every part of the word are mixed along the whole span.
+
 Clocks and resets
 =================
 
