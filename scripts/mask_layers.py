@@ -9,9 +9,9 @@ from collections import Counter
 
 import pya
 
-# A metal-only change keeps Metal1 and every layer below it
-METAL_OR_VIA = ("Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-                "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
+# A metal-only change keeps Metal1 and every layer below it, and the block's signals end on Metal5: the grid
+# holds TopMetal1, and TopMetal2 belongs to the chip top
+METAL_OR_VIA = ("Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5")
 LISTED = 20
 
 started = time.time()
