@@ -371,3 +371,66 @@ specification and the change alone could not decide it.
      - low
      - Added to the list.
      - ``test=reset_core``
+
+The plan for spare cells and the first metal-only change was checked in one pass against the
+requirements, the plan and the released design's RTL, scripts and run 022, for what fails in ordinary
+operation, at resets, mode changes and frame boundaries, and against the budgets. Each finding was worked
+again on the RTL, the synthesis settings, the scan scripts and the patch rules before the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-01
+     - With the AND fed from the frame snapshot, which loads two cycles after a frame's last pixel issues
+       while pixels 254 and 255 reach the choice three and four cycles after it, a cache-off frame
+       followed back to back by one with the bit clear codes pixel 255 (a repeat, so a hit by
+       construction) as CACHE, and the reverse loses a hit.
+     - high
+     - The bit travels with the tile in a fourth flop that loads at the tile start. The assertion
+       ``cache_off_settled_at_choice`` holds that the flop is stable for three cycles before every pixel
+       in the choice. It fired on a copy with the AND fed from the snapshot, and the bench then found two
+       CACHE tokens at the end of such frames.
+     - ``test=cache_off_frames`` and ``test=revb_cache_off_frames`` (frames that toggle the bit back to
+       back, each ending on repeated colors) on the changed RTL, and sign-off's gate-level run of the
+       changed layouts (run 025)
+   * - MO-02
+     - A new bit on a gated leaf of exactly eight registers makes nine and breaks the fanout limit, and a
+       long stub on a small leaf driver delays that leaf's registers against 10 ps left under revision
+       A's clock-report bound in run 022.
+     - medium-high
+     - The bank, copy and tile bits hang on free-running leaves with a spare MUX2 holding the value. The
+       flop and its leaf are chosen together, on leaves with room whose registers arrive within 0.08 ns of
+       the tree's mean, with the stub under 150 um. The released base differs from the finding in one
+       point: revision A's bank already loads through muxes on free-running leaves, and only the copy
+       sits on full gated leaves.
+     - the changed layouts' clock reports, sign-off's fanout and timing, and the crossing check with the
+       bank bit's own entry (runs 024 and 025)
+   * - MO-03
+     - Spare flops are the design's scan flop type, so the scan flush would count them as scan flops
+       outside every chain (11,206 against 11,096 with 55 islands of two), and a stitch run with the
+       islands present would stop on their tied clock pins.
+     - medium
+     - The stitch, the scan flush's chain count and the floorplan check find spares by one name query,
+       ``spare_*``, and leave them out.
+     - scan flush and floorplan check on all six levels (run 025)
+   * - MO-04
+     - Patches apply without fuzz, and the palette patch rewrites the ``PARAMETERS`` line and the lines
+       around the tokenizer's cache hit, so a change patch written on the frozen RTL does not apply to
+       revision B's copy.
+     - medium
+     - One RTL patch and one testbench and model patch per revision, revision B's written against the
+       palette-patched copy. Revision A's RTL patch was seen to fail on revision B's copy (five hunks).
+     - ``make eco1-src revb-eco1-src`` from a clean checkout, and both revisions' benches on them
+   * - MO-05
+     - The plan put about 0.5 points under revision B's ceilings with the spares, where 10,000 um2 takes
+       0.52 points of utilization and 0.60 of placeable density and leaves about 1.0 and 1.1.
+     - low
+     - Figures corrected. The islands as built take 12,574 um2, 0.66 and 0.76 points.
+     - floorplan check of revision B at both grades with the spares: 57.7% and 66.5% at 133 MHz, 57.5% and
+       66.3% at 150 MHz (run 023)

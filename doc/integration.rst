@@ -270,6 +270,36 @@ change. The block's own share of each port path is 0.86 ns shorter:
 file for both grades. It reads the core period from ``CORE_PERIOD``, and the standalone SDC of each level is
 written with that level's period and arrivals.
 
+Spare cells and the changed designs
+===================================
+
+From release 1.4 every level holds 55 islands of spare cells in its base layers, 715 cells and
+12,574 um2 in all, so that a late change of function costs only metal and via masks. Each island has
+two ``sg13g2_sdfrbpq_1``, a ``sg13g2_mux2_1``, a ``sg13g2_xor2_1``, a ``sg13g2_a21o_1``, a
+``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a ``sg13g2_inv_1``, a ``sg13g2_buf_1``, three ``sg13g2_tielo``
+and a ``sg13g2_tiehi``. The islands stand in rows on the edges of the entropy band (y = 163.9 and
+351.8 um) and on the edges and middle of the window band (y = 689.3, 855.1 and 1,020.8 um), in ten
+columns from x = 59.8 to 2,311.2 um that include the two street centres, and five more in the edge
+columns beside the macro rows. Every other standard cell has an island within 174 um. The spares are
+named ``spare_NN_KIND`` in the netlist. Their inputs are tied, their outputs are open, and the flops
+take no clock, so they draw only leakage. A chip-top flow must keep them as they are: they have no
+load, and a tool that removes cells without loads would take the base's spares away.
+
+The first change, ``CACHE_OFF``, is made with these spares on both revisions of the 133 MHz grade, as
+``privas_scc_eco1`` (revision A) and ``privas_scc_revb_eco1`` (revision B). It is specified in the
+interface specification under Cache off. ``PARAMS`` reads 0x0B in the changed revision A and 0x1B in
+the changed revision B, against 0x03 and 0x13 before. The changed designs keep their base's outline,
+pins and pin order, cells and their places, and every layer below Via1, and ``make views
+RUN=privas_scc_eco1`` or ``RUN=privas_scc_revb_eco1`` writes their views as for the other levels. The
+chip top takes them into the same place with no change to its floorplan, and only the netlist, the
+timing model, the parasitics and the GDS's metal differ. The 150 MHz grade has no such change.
+
+The change costs eight masks on each revision: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+Metal5. Via1's Metal1 landings fall on the cells' own pins, so the Metal1 mask is unchanged, and
+nothing below it moves. ``make masks-LEVEL BASE_LEVEL=BASE`` lists the layers from the two GDS files
+(``scripts/mask_layers.py``), and runs/ records the shapes of each (run 025). The four new registers
+are not in a scan chain, so the changed designs have four flops less scan coverage than their bases.
+
 Library and corners
 ===================
 

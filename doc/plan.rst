@@ -1073,6 +1073,154 @@ without touching the choice loop. Run 011 records that placement. The entropy ba
 global route rose from 622 to 851 of 1,180 tracks, with no edge over its full capacity and no router
 marker, so the gather stays in the tokenize stage.
 
+Spare cells and the first metal-only change
+============================================
+
+From release 1.4 every level carries spare cells in its base layers, so that a late change of function
+costs only the metal and via masks. The first such change, ``CACHE_OFF`` (see the interface
+specification), is made on both revisions of the 133 MHz grade as levels ``privas_scc_eco1`` and
+``privas_scc_revb_eco1``. The 150 MHz grade carries the same islands and no change.
+
+Islands
+-------
+
+The spares sit in islands of one mix, placed after global placement by ``flow/spare_cells.tcl`` and
+kept ``FIRM`` through repair, the clock tree and legalization. The mix can build the change below and
+another of its size elsewhere. Every input is tied, every output is open, and the flops have their
+clock and data at 0 and their reset pin high, so no spare loads a tree or switches. The tie-high also
+joins the flops to the base netlist, so a change rewires cells that the base already holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - um2
+     - Serves as
+   * - 2 x ``sg13g2_sdfrbpq_1``
+     - 127.0
+     - new registers, of the design's own scan flop type and not stitched
+   * - ``sg13g2_mux2_1``
+     - 18.1
+     - a register's load enable on a free-running leaf, or an AND with a tied input
+   * - ``sg13g2_xor2_1``, ``sg13g2_a21o_1``
+     - 27.2
+     - compares and inversions; an OR of one new term into an existing function
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - 27.2
+     - decodes, inversions, and a buffer for a long wire or a hold fix
+   * - 3 x ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 29.0
+     - the 22 tied inputs, at most eight a tie under the fanout limit, and the flops' resets
+   * - 13 cells
+     - 228.6
+     - one island
+
+Islands sit in the two logic bands, which the script finds as the spans between the macro rows with
+their halos, and in the edge columns. Each band has an island row on each edge and more between them at
+most 260 um apart: two in the entropy band (at y = 163.9 and 351.8 um) and three in the window band
+(689.3, 855.1 and 1,020.8 um). The ten columns are anchored on the centres of the two streets
+(x = 796.5 and 1,574.1 um) and on the edge columns (59.8 and 2,311.2 um), with three equal steps of 245
+to 259 um between anchors. The islands at the street centres serve the street cells from the band
+edges above and below them, since no island goes into a street, the cleared channel beside the cache or
+a halo. Five more islands sit in the edge columns beside the token-buffer row, the north row and the
+middle rows on the east side. The west edge column beside the middle rows is the cleared channel.
+
+That gives 55 islands of 715 cells and 12,574 um2, 1.2% of the standard cells. They add 0.66 points
+of utilization over the 1.91 mm2 of core less the SRAMs and 0.76 points of placeable density over the
+1.656 mm2 placeable. Revision B then places at 57.7% and 66.5% at 133 MHz and at 57.5% and 66.3% at
+150 MHz, under its ceilings of 58.5% and 67.5% (run 023). Every other standard cell has an island
+within 174 um on all four levels. The farthest are the street cells beside the middle rows, which lie
+up to 170 um from the band edges. Cells outside the streets are within about 150 um.
+
+Spares are named ``spare_NN_KIND`` (islands numbered from the south-west), and ``spare_pattern``
+(``spare_*``) is the one query by which the scan stitch, the scan flush's chain count and the floorplan
+check leave them out. The floorplan check holds the count of 55 islands of the full mix, a
+nearest-neighbour pitch of at most 260 um and a reach of at most 190 um from every other cell.
+
+The change
+----------
+
+``CACHE_OFF`` adds one bit to the held bank (``ring_clk``), to the core copy and to the frame
+snapshot, and a fourth flop that takes it at each tile start and feeds the AND on the cache hit where
+the tokenizer takes it. ``PARAMS`` bit 3 reads 1. The RTL change is a patch per revision in ``eco/``
+(``cache_off_rtl.patch`` on the frozen RTL, ``cache_off_revb_rtl.patch`` on revision B's
+palette-patched copy), with the testbench and model patches beside them. The bit is the first field of
+each register group, so no existing register changes its name. Resynthesis gives exactly four registers
+more in each revision.
+
+``eco/cache_off.tcl`` makes the same change on the base level's final database with spares alone. It
+finds its taps by query: registers by name, and the nets that synthesis left unnamed (the ``PARAMS``
+decode, ``read_hit``, ``publish_load`` and ``config_capture``) by their truth table over named
+registers in the base netlist (``scripts/eco_nets.py``). A tap with no room under the fanout limit of 8
+moves to a buffered or inverted copy of the same signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Spares
+     - Clock
+   * - bank
+     - flop and MUX2, loaded by ``publish_load`` from ``CTRL`` bit 2, no reset
+     - a free-running ``ring_clk`` leaf
+   * - core copy
+     - flop and MUX2, loaded by ``config_capture`` from the bank bit, cleared by the core reset
+     - a free-running ``core_clk`` leaf
+   * - snapshot
+     - flop, from the copy bit
+     - a leaf of the snapshot's gated clock with a free slot
+   * - tile
+     - flop and MUX2, loaded at the tile start from the snapshot bit
+     - a free-running ``core_clk`` leaf
+   * - AND on the hit
+     - MUX2 that passes the hit while the tile bit is 0 and its tied-low input while it is 1
+     - none
+   * - ``PARAMS`` bit 3
+     - AND-OR: the response bit's old next value, or ``read_hit`` and the ``PARAMS`` decode
+     - none
+
+A new register joins a leaf with room under the fanout limit whose registers arrive within 0.08 ns of
+their tree's mean, half the clock report's bound. The flop and its leaf are chosen together, by the
+distance to the flop's loads plus twice the stub, and no stub is longer than 150 um. The leaves are
+driven by ``sg13g2_buf_4`` or larger, on which 150 um of Metal2 to Metal4 add under 0.05 ns. The
+register groups the plan expected to be gated in groups of eight differ in the base: revision A's bank
+loads through muxes on free-running leaves, and only the copy's 16 leaves are full. The change uses
+free-running leaves and a spare MUX2 for both anyway, and the clock report is measured after it.
+
+The touched nets lose their wires, and the incremental global route and the detailed route give them new
+ones on Metal2 to Metal5. The targets of the change, held by each changed level's configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Reason
+   * - cells added, removed, resized or moved
+     - 0
+     - a metal-only change
+   * - nets rerouted
+     - at most 60
+     - 11 new nets, 9 tapped signals, 4 clock leaves and 6 to 8 tie nets of the used islands, about 32,
+       and room for neighbours that the router moves
+   * - layers that differ from the base
+     - Via1 to Metal5
+     - Via1's Metal1 landings sit on the cells' pins, so the Metal1 mask stays as it is
+   * - power
+     - the base's goal, 67.14 mW (A) and 70.13 mW (B)
+     - four sinks more, and no switching in the base's spares
+   * - clock report
+     - 2% of 7.52 ns, 150 ps
+     - measured after the change
+
+Most new wires are under 250 um. One in each revision is longer, because the snapshot's leaves lie in
+the ingest while the copy sits by the ring and the choice in the tokenizer: the snapshot bit into the tile
+flop runs 581 um in revision A, and the copy bit into the snapshot 734 um in revision B (run 024). Either
+changes only at a frame start or a capture and has the whole 7.52 ns, and a 1 mm wire is well under
+1 ns. The bank bit's crossing into the
+copy has its own ``[[crossing]]`` entry. The four new registers are not in a scan chain, which loses
+four flops of scan coverage.
+
 Verification
 ============
 
