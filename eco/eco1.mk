@@ -39,8 +39,13 @@ function-revb-eco1: revb-eco1-src
 	signoff run signoff/$(REVB_ECO1_RUN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/function_revb_eco1
 
-# Landing test
-ci: function-eco1
+# Landing test: revision A's changed design through lock, design and bench. Its coverage and mutants run in its
+# sign-off and in make function-eco1.
+.PHONY: bench-eco1
+bench-eco1: eco1-src
+	signoff run signoff/$(ECO1_RUN).toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_eco1
+
+ci: bench-eco1
 
 # Patched copies
 # Folders $(2) and the model are copied into $(1), then patched by $(3) and by $(4) where that exists. Hunks
