@@ -310,7 +310,10 @@ has ended). Dropped pixels are taken at one every two cycles.
 
 A pixel with ``pix_sof`` high always starts a new frame. If the previous frame was incomplete, its
 partial tile is dropped, its complete tiles are sent as usual, and the new frame follows with its own
-header and ``PREV_VALID`` low. No testbench run covers this case.
+header and ``PREV_VALID`` low. A frame cut inside its first tile sends nothing, not even its header,
+and still takes a frame number, so the next frame's number is one higher. The run ``test=cut_frame``
+covers these cases on revision A: cuts inside a tile, on a tile boundary, inside tile 0 and after one
+pixel.
 
 Registers
 =========
