@@ -244,3 +244,34 @@ the files beside this one.
      - 0 (A), 7 (B), 7 (A 150), 1 (B 150)
      - 0
      - 1,028,347 (A), 1,149,745 (B), 1,032,399 (A 150), 1,149,181 (B 150)
+   * - 023
+     - ``f7450c4``
+     - spare cells in the base of all four levels, judged at global route and routed
+     - 43,658 (A), 49,596 (B), 43,615 (A 150), 49,097 (B 150), each with 715 spares
+     - +0.934 (A), +0.978 (B), +0.527 (A 150), +0.301 (B 150), at sign-off in run 025
+     - 0
+     - +0.032 (A), +0.033 (B), +0.032 (A 150), +0.041 (B 150), at sign-off in run 025
+     - 1 (A), 5 (B), 1 (A 150), 5 (B 150)
+     - 0
+     - 1,038,998 (A), 1,165,280 (B), 1,050,612 (A 150), 1,160,267 (B 150), each with 12,574 of spares
+   * - 024
+     - ``fa6d19d``
+     - ``CACHE_OFF`` as a metal-only change on A and B at 133 MHz with spares alone
+     - as the bases
+     - +0.897 (A), +0.905 (B), the flow's extracted timing, unchanged
+     - 0
+     - +0.033 (A), +0.037 (B)
+     - no global route of its own
+     - 0
+     - as the bases
+   * - 025
+     - ``8576b17``
+     - release 1.4: all six levels from a clean checkout, and the release runs
+     - 43,658 (A), 49,596 (B), 43,615 (A 150), 49,097 (B 150), each with 715 spares; the changed levels as their
+       bases
+     - +0.934 (A), +0.978 (B), +0.527 (A 150), +0.301 (B 150), +0.935 (A changed), +0.978 (B changed)
+     - 0
+     - +0.032 (A), +0.033 (B), +0.032 (A 150), +0.041 (B 150), +0.035 (A changed), +0.034 (B changed)
+     - as run 023
+     - 0
+     - as run 023
