@@ -469,3 +469,13 @@ write_verilog -remove_cells $fillers $build/final.v
 if {$drc_markers > 0 || $antenna_faults > 0} {
     error "the changed layout has $drc_markers router markers and $antenna_faults antenna faults"
 }
+
+# A hold, slew, capacitance or fanout miss would need a repair with spare buffers, which this change did not
+# need and the script does not make, so it stops here
+set hold_worst [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+set channel [open $reports/final_design_rules.rpt]
+set rule_misses [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+if {$hold_worst < 0 || $rule_misses > 0} {
+    error [format "the change leaves hold at %.3f ns and %d slew, capacitance or fanout misses" $hold_worst $rule_misses]
+}
