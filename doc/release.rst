@@ -270,6 +270,8 @@ Open items
   or the choice, against the plan's 150 um from a spare to its loads. It carries a bit that changes only at a
   frame start or a capture, with the whole period (run 024).
 * The four new registers of each changed design are in no scan chain.
+* ``eco/cache_off.tcl`` repairs nothing with spares: the change needed no hold, slew, capacitance or fanout repair,
+  and the script stops if a change leaves such a miss (added after run 025, with the same layouts).
 * Revision B's bench runs are at sign-off's limit of 12, so the base case ``cut_frame`` runs on revision A only
   (it passed on revision B from a scratch configuration), and the changed designs' lists leave out the second
   seed of ``test=stalls`` for their ``CACHE_OFF`` case.

@@ -127,3 +127,8 @@ A's core registers arrive at most 0.105 ns off their mean at the slow corner (0.
 0.117 ns. The floorplan check passed on both final layouts, the scan flush traced every chain with the four new
 registers out of them (A: 11,096 flops; B: 12,136), and the four-state reset run passed. Sign-off of both changed
 levels is in run 025.
+
+No repair was needed: the change left no hold miss and no slew, capacitance or fanout miss on either revision.
+The script has no repair of its own with spare buffers. It stops when the change leaves such a miss
+(``811a045``), which it did on a trial copy with the fanout limit raised to 9 (three nets of nine loads), and the
+layouts of run 025 are the same with that stop in place (final DEF).
