@@ -15,7 +15,8 @@ Release commit
 The release commit is the one that lands this file with the full record of run 025 (``runs/025-release.rst``).
 Its design sources, flow scripts and sign-off configurations are those of commit ``8576b17``, from which run 025
 rebuilt all six levels. The commits after it add the recorded figures, take revision A's changed design into CI
-through lock, design and bench alone, and change documents and run records. Release 1.3 is commit ``bb110f4``
+through lock, design and bench alone (``6b3fea1``), make the change script stop on a miss that would need a repair
+(``811a045``, which leaves both changed layouts as they were), and change documents and run records. Release 1.3 is commit ``bb110f4``
 (sources ``7cf45f7``, run 022), release 1.2 ``003ba8d``, release 1.1 ``c1410f0`` and release 1.0 ``6815144``.
 
 What changed from 1.3
