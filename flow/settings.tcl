@@ -57,6 +57,8 @@ set macro_rows {
 set horizontal_pin_layers {Metal3 Metal5}
 set vertical_pin_layers {Metal2 Metal4}
 set fm_street west
+# Pin map that the floorplan places the signal pins from, in flow/ unless a level names its own
+set pin_map_file pins.txt
 
 # Routing
 set signal_layers Metal2-Metal5
@@ -145,3 +147,10 @@ set window_cut_step 50.0
 # Repair
 set setup_margin 0.05
 set max_utilization 90
+
+# Level settings
+# A level with a floorplan of its own (revision C) gives its sizes in a file of its own, named by LEVEL_SETTINGS,
+# which is read last and sets only what differs from the above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
