@@ -156,11 +156,11 @@ early-a150: build/privas_scc_150/layout/detail_place.odb
 FORCE:
 
 # Worst path of each class on the layout of stage PATH_STAGE (detail_place unless given), in the layout folder $(1)
-# with the core period $(2)
+# with the core period $(2) and the level settings $(3), if any
 PATH_STAGE ?= detail_place
 define path_classes
 	@mkdir -p $(1)/reports
-	$(call timed,path classes of $(1)/$(PATH_STAGE),env DESIGN_DIR=$(1) THREADS=$(THREADS) CORE_PERIOD=$(2) \
+	$(call timed,path classes of $(1)/$(PATH_STAGE),env DESIGN_DIR=$(1) THREADS=$(THREADS) CORE_PERIOD=$(2) LEVEL_SETTINGS=$(3) \
 		DEF_FILE=$(1)/$(PATH_STAGE).def REPORT_FILE=$(1)/reports/path_classes_$(PATH_STAGE).txt \
 		openroad -exit -no_splash -threads $(THREADS) scripts/path_classes.tcl > $(1)/path_classes.log 2>&1,$(1)/path_classes.log)
 endef
@@ -224,19 +224,22 @@ reset-x:
 include scripts/compare.mk
 include scripts/library.mk
 
-# Sign-off of both revisions at both grades from the sources to GDS, and of the two changed levels on their
-# bases, with the project's own checks, the comparison of the layouts and the hand-off views of each
-# Revision A's grid stage and revision B's sources come first. The four base levels are then made side by side,
-# each with THREADS threads, and the two changed levels after them.
-LEVELS := privas_scc privas_scc_revb privas_scc_150 privas_scc_revb_150 privas_scc_eco1 privas_scc_revb_eco1
+# Sign-off of both revisions at both grades from the sources to GDS, of the two changed levels on their bases and
+# of revision C on its own outline, with the project's own checks, the comparison of the layouts and the hand-off
+# views of each
+# Revision A's grid stage and the patched sources come first. The four base levels are then made side by side,
+# each with THREADS threads, and the two changed levels and revision C after them, so that no more than four
+# sign-off runs share the machine.
+LEVELS := privas_scc privas_scc_revb privas_scc_150 privas_scc_revb_150 privas_scc_eco1 privas_scc_revb_eco1 \
+	privas_scc_revc
 LEVEL_SIGNOFFS := signoff-reva signoff-revb signoff-a150 signoff-b150
-CHANGED_SIGNOFFS := signoff-eco1 signoff-revb-eco1
+CHANGED_SIGNOFFS := signoff-eco1 signoff-revb-eco1 signoff-revc
 
 .PHONY: signoff signoff-reva $(addprefix views-,$(LEVELS))
 signoff:
-	$(MAKE) $(LAYOUT_DIR)/power_grid.odb revb-src eco1-src revb-eco1-src
+	$(MAKE) $(LAYOUT_DIR)/power_grid.odb revb-src eco1-src revb-eco1-src revc-src
 	$(MAKE) -j4 $(LEVEL_SIGNOFFS)
-	$(MAKE) -j2 $(CHANGED_SIGNOFFS)
+	$(MAKE) -j3 $(CHANGED_SIGNOFFS)
 	$(MAKE) compare
 	$(MAKE) -j4 $(addprefix views-,$(LEVELS))
 
@@ -303,3 +306,6 @@ include eco/eco1_layout.mk
 
 # Mask layers of the metal-only levels
 include eco/masks.mk
+
+# Release 1.5's revision C on its own outline
+include revc/revc.mk

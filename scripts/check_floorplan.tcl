@@ -411,6 +411,17 @@ check utilization {
     }
     set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
     set figure "[format %.1f $utilization]% ([format %.0f $cell_area] um2 of cells over [format %.0f [expr {$core_area - $macro_area}]] um2)"
+    # The synthesized netlist by the specification's definition (every register at scan size), where SYNTH_SUMMARY
+    # names the synthesis summary; it is reported, not held
+    if {[info exists ::env(SYNTH_SUMMARY)] && $::env(SYNTH_SUMMARY) ne ""} {
+        set channel [open $::env(SYNTH_SUMMARY)]
+        set summary [read $channel]
+        close $channel
+        if {![regexp -line {^scan_cell_area_um2\s+([0-9.]+)$} $summary -> scan_area]} {
+            error "no scan_cell_area_um2 in $::env(SYNTH_SUMMARY)"
+        }
+        set figure "placed $figure; synthesized at scan size [format %.1f [expr {100 * $scan_area / ($core_area - $macro_area)}]]% ([format %.0f $scan_area] um2)"
+    }
     if {[info exists ::env(UTILIZATION_WINDOW)]} {
         set utilization_window $::env(UTILIZATION_WINDOW)
     }
@@ -462,6 +473,204 @@ check density {
         return [list 0 "$figure, density ceiling $ceiling is not a percentage"]
     }
     list [expr {$density <= $ceiling}] "$figure, ceiling $ceiling%"
+}
+
+# Density by region
+# The placeable area is cut into the logic bands (the spans between macro rows at least spare_band_minimum tall,
+# the entropy band to the south and the window band to the north) and, in each macro row, the west and east edge
+# columns and the gaps between the SRAMs (numbered from the west). The tiles of the halo boxes' edges are classed
+# one by one. A tile in a band is the band's (class band). In a macro row, a tile west or east of the SRAMs at
+# its height is an edge column's (edge), one between them a gap's (column), and a thin strip by the SRAMs' back
+# edges, beside no SRAM, is its row's strips' (column). A street is what the floorplan holds sparse with a
+# partial placement blockage at street_density, so a region with such a tile is a street (street): the gaps of the
+# middle rows and the east edge column beside them, which carry the north-south traffic between the bands. The gaps of the south
+# and north rows hold the pass-through stages and the frame-memory logic as in the base, so they are columns.
+# Full placement blockages are not placeable. Each cell counts in the tile of its centre. Where the settings
+# give region_density_ceilings (band, edge, column and street in percent), each region is held to its class's.
+check region_density {
+    set halo_boxes {}
+    dict for {role inst} $roles {
+        lassign [halo_box $role] x1 y1 x2 y2
+        lappend halo_boxes [list [expr {max($x1, [$core xMin])}] [expr {max($y1, [$core yMin])}] \
+            [expr {min($x2, [$core xMax])}] [expr {min($y2, [$core yMax])}]]
+    }
+    # The detailed placement removes the partial blockages, so they are read from the floorplan beside the DEF
+    set full_blockages {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] == 0} {
+            lappend full_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set floorplan_def [file join [file dirname $def_file] floorplan.def]
+    set channel [open $floorplan_def]
+    set floorplan_text [read $channel]
+    close $channel
+    if {![regexp {\nBLOCKAGES \d+ ;\n(.*?)\nEND BLOCKAGES} $floorplan_text -> blockage_text]} {
+        error "no BLOCKAGES section in $floorplan_def"
+    }
+    set partial_blockages {}
+    foreach line [split $blockage_text \n] {
+        if {[regexp {PARTIAL ([0-9.]+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> held x1 y1 x2 y2]} {
+            # Streets are held at street_density; other partial blockages (column_density) only steer the placement
+            if {abs($held - $street_density) < 1e-3} {
+                lappend partial_blockages [list $x1 $y1 $x2 $y2]
+            }
+        } elseif {[string match "*PARTIAL*" $line]} {
+            error "$floorplan_def: blockage not read: $line"
+        }
+    }
+    # Macro rows: the halo boxes' y spans merged where closer than 25 um; bands: the gaps tall enough for logic
+    set spans [lsort -integer -index 0 [lmap box $halo_boxes { list [lindex $box 1] [lindex $box 3] }]]
+    set rows {}
+    foreach span $spans {
+        lassign $span low high
+        if {[llength $rows] && $low <= [lindex $rows end 1] + 25000} {
+            lset rows end 1 [expr {max([lindex $rows end 1], $high)}]
+        } else {
+            lappend rows [list $low $high]
+        }
+    }
+    set band_names {"entropy band" "window band"}
+    set bands {}
+    set previous [$core yMin]
+    foreach row [concat $rows [list [list [$core yMax] [$core yMax]]]] {
+        if {[lindex $row 0] - $previous >= $spare_band_minimum * 1000} {
+            lappend bands [list $previous [lindex $row 0]]
+        }
+        set previous [lindex $row 1]
+    }
+    if {[llength $bands] != 2} {
+        error "expected two logic bands, found [llength $bands]"
+    }
+    set row_names {"south row" "middle rows" "north row"}
+    if {[llength $rows] != 3} {
+        error "expected three macro rows with halos (south, middle, north), found [llength $rows]"
+    }
+    # Tiles
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    foreach box [concat $halo_boxes $full_blockages $partial_blockages $bands] {
+        if {[llength $box] == 4} {
+            lappend xs [lindex $box 0] [lindex $box 2]
+            lappend ys [lindex $box 1] [lindex $box 3]
+        } else {
+            lappend ys {*}$box
+        }
+    }
+    set xs [lsort -integer -unique [lmap x $xs { expr {min(max($x, [$core xMin]), [$core xMax])} }]]
+    set ys [lsort -integer -unique [lmap y $ys { expr {min(max($y, [$core yMin]), [$core yMax])} }]]
+    proc inside_any {tile boxes} {
+        foreach box $boxes {
+            if {[overlaps $tile $box]} { return 1 }
+        }
+        return 0
+    }
+    set tile_region {}
+    set region_area {}
+    set region_class {}
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set y1 [lindex $ys $j]
+        set y2 [lindex $ys $j+1]
+        set band ""
+        foreach span $bands name $band_names {
+            if {$y1 >= [lindex $span 0] && $y2 <= [lindex $span 1]} { set band $name }
+        }
+        set row ""
+        foreach span $rows name $row_names {
+            if {$y1 >= [lindex $span 0] - 25000 && $y2 <= [lindex $span 1] + 25000} { set row $name }
+        }
+        # The SRAMs beside the tile's height; a strip between two rows or beyond a row has none
+        set beside {}
+        foreach box $halo_boxes {
+            if {[lindex $box 1] < $y2 && $y1 < [lindex $box 3]} { lappend beside $box }
+        }
+        set beside_x [lsort -integer -index 0 [lmap box $beside { list [lindex $box 0] [lindex $box 2] }]]
+        for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+            set x1 [lindex $xs $i]
+            set x2 [lindex $xs $i+1]
+            set tile [list $x1 $y1 $x2 $y2]
+            if {[inside_any $tile $halo_boxes] || [inside_any $tile $full_blockages]} continue
+            if {$band ne ""} {
+                set name $band
+                set class band
+            } elseif {$row eq ""} {
+                error "tile at ([um $x1], [um $y1]) lies in no band and no macro row"
+            } elseif {[llength $beside] == 0} {
+                set name "$row, strips beside the SRAMs' back edges"
+                set class column
+            } else {
+                set west [tcl::mathfunc::min {*}[lmap span $beside_x { lindex $span 0 }]]
+                set east [tcl::mathfunc::max {*}[lmap span $beside_x { lindex $span 1 }]]
+                if {$x2 <= $west} {
+                    set name "$row, west edge column"
+                    set class edge
+                } elseif {$x1 >= $east} {
+                    set name "$row, east edge column"
+                    set class edge
+                } else {
+                    set gap 0
+                    foreach span $beside_x {
+                        if {[lindex $span 1] <= $x1} { incr gap }
+                    }
+                    set name "$row, gap $gap"
+                    set class column
+                }
+                if {[inside_any $tile $partial_blockages]} {
+                    set class street
+                }
+            }
+            set area [expr {double($x2 - $x1) * ($y2 - $y1) / 1e6}]
+            dict set tile_region "$i $j" $name
+            dict set region_area $name [expr {[dict exists $region_area $name] ? [dict get $region_area $name] + $area : $area}]
+            if {[dict exists $region_class $name] && [dict get $region_class $name] ne $class} {
+                dict set region_class $name street
+            } else {
+                dict set region_class $name $class
+            }
+        }
+    }
+    # Cells by centre
+    set region_cells {}
+    set unplaced 0
+    foreach {cell box} $cells {
+        set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+        set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+        set i [expr {[lsearch -integer -sorted -bisect $xs $x]}]
+        set j [expr {[lsearch -integer -sorted -bisect $ys $y]}]
+        set i [expr {min($i, [llength $xs] - 2)}]
+        set j [expr {min($j, [llength $ys] - 2)}]
+        if {![dict exists $tile_region "$i $j"]} {
+            incr unplaced
+            continue
+        }
+        set name [dict get $tile_region "$i $j"]
+        set master [$cell getMaster]
+        dict set region_cells $name [expr {([dict exists $region_cells $name] ? [dict get $region_cells $name] : 0.0) + double([$master getWidth]) * [$master getHeight] / 1e6}]
+    }
+    set ceilings {}
+    if {[info exists region_density_ceilings]} {
+        set ceilings $region_density_ceilings
+    }
+    set over {}
+    set lines {}
+    foreach name [lsort -dictionary [dict keys $region_area]] {
+        set area [dict get $region_area $name]
+        set used [expr {[dict exists $region_cells $name] ? [dict get $region_cells $name] : 0.0}]
+        set density [expr {100 * $used / $area}]
+        set class [dict get $region_class $name]
+        set ceiling [expr {[dict exists $ceilings $class] ? [dict get $ceilings $class] : ""}]
+        if {$ceiling ne "" && $density > $ceiling} {
+            lappend over $name
+        }
+        lappend lines [format "%s %.1f%% of %.0f um2 (%s%s)" $name $density $area $class [expr {$ceiling ne "" ? " ceiling $ceiling%" : ""}]]
+    }
+    puts "region densities:"
+    foreach line $lines {
+        puts "     $line"
+    }
+    list [expr {[llength $over] == 0 && $unplaced == 0}] \
+        "[llength $lines] regions[expr {[llength $ceilings] ? ", ceilings $ceilings" : ", reported only"}][expr {[llength $over] ? ", over the ceiling: [sample $over]" : ""}][expr {$unplaced ? ", $unplaced cells in no placeable region" : ""}]"
 }
 
 # Pin sides by prefix
