@@ -434,3 +434,51 @@ again on the RTL, the synthesis settings, the scan scripts and the patch rules b
      - Figures corrected. The islands as built take 12,574 um2, 0.66 and 0.76 points.
      - floorplan check of revision B at both grades with the spares: 57.7% and 66.5% at 133 MHz, 57.5% and
        66.3% at 150 MHz (run 023)
+
+Revision C
+==========
+
+The plan for revision C, the next spin on a smaller outline, was checked in one pass against the
+requirements, the whole plan and the locked limits, for what fails in ordinary operation, at limits and
+against the budgets (area, density, tracks per cut, pins per edge, the pass-through, port budgets, clock,
+power and spares). Three faults were found, all in the outline, area and density figures, and each was
+fixed in the plan before the work started. Pins per edge, the window band's tracks, the pass-through, the
+port budgets, the clock, IR drop and the spares' reach were worked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-01
+     - The outline was sized at 59% utilization from 1.03 mm2 of cells, but revision C's cells are revision
+       B's, about 1.10 mm2 placed with spares and 1.03 to 1.06 mm2 synthesized. At the die limit the placed
+       cells fill about 63% of the core less SRAMs, and 59% with 1.10 mm2 needs a 2.77 mm2 die.
+     - high
+     - The outline is set by the die limit on the row and site grid, and the plan states the utilization it
+       gives. The floorplan check reports the synthesized utilization beside the placed one and holds the
+       placed one at most 65%.
+     - floorplan check of revision C at placement: placed 63.7%, synthesized 60.4% (runs 026 and 027); it
+       failed on the first floorplan's region densities
+   * - RC-02
+     - The band table's outline (a core of 2,311.6 x 1,134.4 um) makes a 2,650,578 um2 die, over the limit,
+       and on the grid only one outline passes, with no row of margin, so any correction after a global
+       route could only grow the outline past the limit.
+     - high
+     - The outline is 4,707 sites by 305 rows, 2,633,058 um2 of die, 16,942 um2 under the limit, with the
+       width taken from the streets and edge columns and the window band at 324 um. Growth past the limit
+       is a miss of the area target, not a fix.
+     - run 026's record of the first floorplans and global routes: outline, margin, the busiest cut of each
+       band and street; sign-off's die area goal (run 027)
+   * - RC-03
+     - A 75% ceiling over the whole placeable area averages in the streets, held at 50% and placed near 35%,
+       so the bands could run at about 77% while the check reports 74% and passes.
+     - medium
+     - The check measures density per band, edge column, gap and street, and holds the bands, edge columns
+       and gaps at most 78% and the streets at most 50%. The cost, bands near 77%, is accepted.
+     - the floorplan check's per-region densities on revision C at placement, in run 026's record and the
+       README; it failed on the first two floorplans (entropy band 79.9%, token row's edge columns 88.0%)

@@ -1221,6 +1221,199 @@ changes only at a frame start or a capture and has the whole 7.52 ns, and a 1 mm
 copy has its own ``[[crossing]]`` entry. The four new registers are not in a scan chain, which loses
 four flops of scan coverage.
 
+Revision C
+==========
+
+Revision C, level ``privas_scc_revc`` at 133 MHz, is the block's next spin: revision B's function with
+``CACHE_OFF`` in its RTL, on a smaller outline, with every bus in bit order along its edge. The released
+levels stay as they are.
+
+Function
+--------
+
+Revision C's sources are made as revision B's changed design's are: the frozen RTL with the palette patch,
+then ``eco/cache_off_revb_rtl.patch``, and the testbench with ``eco/palette_tb.patch`` and
+``eco/cache_off_revb_tb.patch`` (``make revc-src``). No RTL is written for it, and its synthesized netlist
+has revision B's changed design's 39,629 cells. Its four ``CACHE_OFF`` registers are ordinary synthesized
+flops, swapped for scan flops and stitched like every other register, so every register but the spares is
+in a chain. ``PARAMS`` reads 0x1B.
+
+Its run list is revision B's changed design's with ``test=cut_frame`` added. Sign-off takes at most twelve
+runs, so ``test=workload`` (revision A's workload frames with ``PALETTE_EN`` low) gives way:
+``test=revb_workload`` runs the same frames with palette mode on, and ``test=random``, ``test=screen`` and
+``test=stalls`` still run the palette-off path. The function sign-off (``make function-revc``) gave the
+changed design's figures: bench PASS, 99.6% of lines and 98.7% of branches, 27 of 30 mutants and 19 of 20
+in control (run 026).
+
+Outline
+-------
+
+The limits hold the die at most 2,650,000 um2, about 6% under the base's 2.814 mm2. The outline is set by
+that limit on the row and site grid, not by a utilization, since revision C's cells are revision B's. It is
+4,707 sites by 305 rows, a core of 2,259.36 x 1,152.90 um and a die of 2,268.96 x 1,160.46 um with the
+base's margins, 2,633,058 um2, 16,942 um2 under the limit (about two rows of the die's width). The aspect is
+1.96:1, long side west to east. Against the base the core loses 102.24 um of width and 26.46 um of height.
+
+By the specification's definition (the synthesized netlist with every register at scan size over the core
+less the SRAMs' 875,615 um2) revision C is at 60.4%: 1,044,936 um2 over 1,729,201 um2. Its placed cells,
+spares and repair included, fill 63.7% (1,101,871 um2) before the clock tree. The floorplan check reports
+both and holds the placed figure at most 65% (RC-01).
+
+Floorplan from the base's demand
+--------------------------------
+
+The macros keep their rows, orientations and order, and ``flow/floorplan.tcl`` builds the floorplan with
+``revc/settings.tcl``, which sets only what differs from the base. The saving comes out where revision B's
+runs on the base show room. The base figures below are revision B at 133 MHz in run 025's build: densities
+by region from the floorplan check on its placed design, north-south demand from
+``scripts/street_cuts.tcl`` on its global routes (``make street-cuts-revb``), and west-east demand from the
+band report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 34
+
+   * - Item
+     - Base's demand
+     - Revision C
+     - Reason
+   * - streets
+     - 181 um (the west street beside the cache 128 um); held at 50% and placed at 36.0% and 34.6%; in the
+       cache row 373 of 532 and 435 of 754 tracks used, in the upper row 391 and 351 of 754
+     - about 150 um (the west street beside the cache 97 um), 402 and 624 tracks
+     - the width the outline gives up, taken where the cells are sparsest; the busiest street cut needs
+       at most 70% of the narrower street's tracks if the same wires cross it
+   * - edge columns
+     - 105 um; the east column beside the middle rows placed at 39.6% and 208 of 438 tracks used; 173 pins
+       on the west edge and 213 on the east
+     - 85 um
+     - the pins need under 140 um of each edge's 1,160 um, and the logic beside them fits at the bands'
+       density
+   * - window band
+     - 350 um; busiest west-east cut 958 of 1,864 tracks at global route (51.4%)
+     - 324 um, 1,738 tracks
+     - the same 958 wires would use 55%, under the plan's 75%
+   * - entropy band
+     - 208 um; busiest cut 668 of 1,180 tracks (56.6%); placed at 70.4%
+     - 230.6 um, 1,288 tracks
+     - not lower, since it is the tighter band; it gains the height that the smaller halos free
+   * - halos
+     - 20 um on the pin edge, 10 um elsewhere
+     - 20 um on the pin edge, 5 um elsewhere
+     - judged at placement (below)
+
+The 0.18 mm2 comes out of placeable area, so the bands, edge columns and the gaps of the outer rows carry
+it. The floorplan check measures density by region: the two logic bands; in each macro row, the edge
+columns beyond the SRAMs and the gaps between them; and the streets, which are what the floorplan holds
+sparse at 50% with a partial blockage (the middle rows' gaps and the east edge column beside them, which
+carry the north-south traffic between the bands). The gaps of the south row hold the pass-through stages
+and those of the north row the frame-memory logic, as on the base, where they placed at 37% and 71%; they
+are held with the bands. For revision C the check holds the bands, edge columns and gaps at most 78% and
+the streets at most 50%, each reported on its own line (RC-03). The cost, bands near 77% against about 71%
+on the base, is accepted for this spin.
+
+Three floorplans were judged at placement, all on the same outline (run 026):
+
+1. The plan's sizes with the base's halos and global placement at 0.80 put the entropy band at 79.9% and
+   the window band at 78.8%, the north row's frame-memory gap at 78.3%, its west edge column at 79.8% and
+   the token row's edge columns at 92.1% and 92.5%. It routed globally with 3 gcell edges over the
+   adjusted capacity (2 after repair) and none over the full capacity, at +1.049 ns, but missed the
+   ceilings.
+2. Halos of 5 um off the pin edges: the rows step in from the core's edges and close up, so the entropy
+   band grows to 230.6 um while the window band keeps 324 um, and the gaps and edge columns gain 5 um on
+   each side. With global placement at 0.74 the bands placed at 77.2% and 75.6%, but the token row's
+   edge columns came to 87.7% and 88.0%, the frame-memory gap to 83.4% and the north row's west column to
+   79.1%. The cause is the ports: the pass-through's 290 port buffers and the frame memory's 166 come in
+   after global placement, next to their pins, in columns that global placement had already filled past
+   its target.
+3. Those columns are held during global placement by partial blockages that the detailed placement
+   removes with the streets', so that the port buffers and repair find room (setting ``column_density``).
+   Global placement fills such a region to about its target times the blockage's density. At 88% for
+   both rows the token row's columns still ended at 80%, about 15 points over their fill; at 78% for both
+   the north row's columns fell to 60% to 67% and pushed the window band to 77.6%. So the south row's
+   columns are held at 78% and the north row's at 88%.
+
+The third floorplan passed every ceiling and was routed. Its outline is the one fixed for revision C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (third floorplan, placed, run 026)
+     - Density
+     - Ceiling
+   * - entropy band / window band
+     - 77.1% / 76.6%
+     - 78%
+   * - middle rows: gap 1, gap 2, east edge column (streets)
+     - 38.4%, 39.0%, 41.2%
+     - 50%
+   * - middle rows: west edge column
+     - 71.7%
+     - 78%
+   * - north row: west edge column, gap 1 (frame memory), gap 2, east edge column
+     - 70.2%, 74.3%, 67.4%, 67.1%
+     - 78%
+   * - south row: west edge column, gap 1, gap 2, east edge column
+     - 75.9%, 45.5%, 45.5%, 72.2%
+     - 78%
+   * - all placeable area (core less SRAMs and halos)
+     - 72.0% of 1,530,162 um2
+     - reported
+
+Global route of the third floorplan gave no gcell edge over the adjusted capacity, before or after
+repair, and so none over the full capacity, at +0.781 ns setup. The busiest west-east cuts used 944 of
+1,738 tracks in the window band (54.3%) and 787 of 1,288 in the entropy band (61.1%), and the busiest
+street cuts 241 of 402 tracks in the cache row's west street (60.0%) and 293 of 624 in the upper row
+(47.0%).
+
+Pins by rule
+------------
+
+The edges, interfaces, layers and pin regions are the base's, placed by the floorplan on the new macro
+places. Every bus is placed by rule, not by its nets: ``scripts/pin_rule.py`` reads the regions that the
+floorplan writes (``make revc-pin-map``) and spreads each interface's pins evenly over its region on the
+edge's track grid, in the order of the ports' names, which takes each bus's bits in ascending order, south
+to north on the west and east edges and west to east on the north and south edges. The pins take the
+edge's two layers in turn. The pass-through's input and output have the same count and range on opposite
+edges, so each ``thru_in_data`` bit lies at the height of its ``thru_out_data`` bit. The map,
+``revc/pins.txt``, says it is generated; ``make revc-check-pin-map`` holds it to the rule on the current
+floorplan, and ``scripts/check_pins.py`` holds the placed pins to the map, to bit order, to the edge's
+layers and to the pass-through's heights. That check failed on a floorplan built from a map with
+``fm_rsp_data[5]`` and ``[6]`` swapped, and on revision A's release 1.2 pins, whose buses are out of order.
+
+Grid, clock and spares
+----------------------
+
+The grid is the base's scheme, made by ``flow/power_grid.tcl`` on the new macro places: Metal5 straps west
+to east over the SRAMs' supply pins only, so the pass-through corridor over the token buffers is free, and
+TopMetal1 straps south to north as the supply pins. The clock tree keeps its plan, the SRAMs' branch about
+0.8 ns ahead, and the clock report holds the 2% bound. The spare islands follow the base's rules at the
+pitch the new bands give: 55 islands of the same mix, a nearest-neighbour pitch of at most 212 um and every
+cell within 162 um of one, which the floorplan check holds as on the base.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - sign-off
+     - SIGNOFF PASS under ``--release`` with ``signoff/privas_scc_revc.limits.toml``
+   * - die
+     - at most 2,650,000 um2, about 2:1
+   * - power
+     - at most revision B's 70.13 mW on revision B's workload
+   * - placement
+     - placed utilization at most 65%; bands, edge columns and gaps at most 78%, streets at most 50%; no gcell
+       edge over the full capacity before the detailed route and no more than 7 over the adjusted capacity
+   * - function
+     - revision B's changed design's bench with the cut-frame case, coverage 90%, mutants as the base; every
+       register in a scan chain
+   * - pins
+     - every bus in bit order, the pass-through's bits at the same heights
+
 Verification
 ============
 

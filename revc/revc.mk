@@ -84,3 +84,17 @@ revc-route: revc-street-cuts
 revc-ci: revc-check-pin-map revc-check-pins revc-check-floorplan
 
 ci: revc-ci
+
+# Pictures (generated, committed): revision C's routed layout beside revision A's, and its placement density
+.PHONY: revc-picture
+revc-picture: $(REVC_LAYOUT)/final.gds scripts/layout_picture.py scripts/density_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(REVC_LAYOUT)/final.gds \
+		-rd def=$(REVC_LAYOUT)/final.def -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(CURDIR)/doc/images/layout_revc.png \
+		> $(REVC_LAYOUT)/picture.log 2>&1 || { tail -n 5 $(REVC_LAYOUT)/picture.log; exit 1; }
+	@band=$$(awk 'NR == 1 { print $$4, $$6 }' $(REVC_LAYOUT)/reports/window_band_usage.txt); \
+	 test -n "$$band" || { echo "no window band in $(REVC_LAYOUT)/reports/window_band_usage.txt"; exit 1; }; \
+	 set -- $$band; mkdir -p runs/images; \
+	 QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/density_picture.py -rd gds=$(REVC_LAYOUT)/final.gds \
+		-rd png=$(CURDIR)/runs/images/density_revc.png -rd band="0 $$1 100000 $$2" \
+		> $(REVC_LAYOUT)/density_picture.log 2>&1 || { tail -n 5 $(REVC_LAYOUT)/density_picture.log; exit 1; }; \
+	 tail -n 1 $(REVC_LAYOUT)/density_picture.log
