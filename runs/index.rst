@@ -275,3 +275,23 @@ the files beside this one.
      - as run 023
      - 0
      - as run 023
+   * - 026
+     - ``9ba23bf``
+     - revision C: outline, three floorplans judged at placement, the third through global route
+     - 46,706 placed before the tree (715 spares)
+     - +1.735 at placement, +0.781 at global route
+     - 0
+     - +0.086 at placement, +0.014 at global route
+     - 0 (C)
+     - not routed
+     - 1,101,871 placed (63.7% of the core less SRAMs)
+   * - 027
+     - ``9ba23bf``
+     - revision C routed, closed and signed off on its own (record row missing)
+     - 49,740 (C)
+     - +0.646 (C) at sign-off
+     - 0
+     - +0.027 (C) at sign-off
+     - 0 (C)
+     - 0
+     - 1,152,385 (C)
