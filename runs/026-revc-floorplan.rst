@@ -84,7 +84,9 @@ Third floorplan at placement and global route
 Worst setup path by class at global route (``make revc-path-classes PATH_STAGE=global_route``, slow corner,
 placement wire estimates): port ``fm_`` +0.566 ns (``fm_rsp_valid`` into the window's gate), builder +0.583,
 engine reference +0.894, port ``pix_`` +0.902, builder code length +0.909, SRAM write +0.971, SRAM read to
-capture +0.978, port ``cs_`` +0.993, engine compare +2.198, choice loop +2.556, palette term +2.824.
+capture +0.978, port ``cs_`` +0.993, emitter +1.380 (extra bits +1.894), engine compare +2.198, choice loop
++2.556, palette term +2.824, port ``thru_`` +1.966. The first floorplan was judged by its worst slack and
+overflow at global route only, and the second, which missed the ceilings at placement, was not routed.
 
 Pins
 ----
