@@ -41,7 +41,7 @@ $$($(3)_LAYOUT)/final.gds: $$($(3)_LAYOUT)/final.odb scripts/merge_gds.py
 # masks that the change costs against its base
 $(3)-check-floorplan: $$($(3)_LAYOUT)/final.odb
 	env DESIGN_DIR=$$($(3)_LAYOUT) THREADS=1 CHECK_DEF=$$($(3)_LAYOUT)/final.def CORE_PERIOD=7.52 \
-		openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+		FLOORPLAN_DEF=$$($(3)_BASE)/floorplan.def openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 $(3)-clocks: $$($(3)_LAYOUT)/reports/clock_report.txt
 $$($(3)_LAYOUT)/reports/clock_report.txt: $$($(3)_LAYOUT)/final.odb scripts/clock_report.tcl $$(SDC_FILES) flow/settings.tcl

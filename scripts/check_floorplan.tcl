@@ -494,7 +494,8 @@ check region_density {
         lappend halo_boxes [list [expr {max($x1, [$core xMin])}] [expr {max($y1, [$core yMin])}] \
             [expr {min($x2, [$core xMax])}] [expr {min($y2, [$core yMax])}]]
     }
-    # The detailed placement removes the partial blockages, so they are read from the floorplan beside the DEF
+    # The detailed placement removes the partial blockages, so they are read from the floorplan beside the DEF,
+    # or from FLOORPLAN_DEF for a level whose layout starts from another's final one (the changed levels)
     set full_blockages {}
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
@@ -503,6 +504,9 @@ check region_density {
         }
     }
     set floorplan_def [file join [file dirname $def_file] floorplan.def]
+    if {[info exists ::env(FLOORPLAN_DEF)] && $::env(FLOORPLAN_DEF) ne ""} {
+        set floorplan_def $::env(FLOORPLAN_DEF)
+    }
     set channel [open $floorplan_def]
     set floorplan_text [read $channel]
     close $channel
