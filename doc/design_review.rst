@@ -469,7 +469,7 @@ port budgets, the clock, IR drop and the spares' reach were worked and found sou
        and on the grid only one outline passes, with no row of margin, so any correction after a global
        route could only grow the outline past the limit.
      - high
-     - The outline is 4,707 sites by 305 rows, 2,633,058 um2 of die, 16,942 um2 under the limit, with the
+     - The outline is 4,707 sites by 305 rows, 2,633,037 um2 of die, 16,963 um2 under the limit, with the
        width taken from the streets and edge columns and the window band at 324 um. Growth past the limit
        is a miss of the area target, not a fix.
      - run 026's record of the first floorplans and global routes: outline, margin, the busiest cut of each

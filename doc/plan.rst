@@ -1251,7 +1251,7 @@ Outline
 The limits hold the die at most 2,650,000 um2, about 6% under the base's 2.814 mm2. The outline is set by
 that limit on the row and site grid, not by a utilization, since revision C's cells are revision B's. It is
 4,707 sites by 305 rows, a core of 2,259.36 x 1,152.90 um and a die of 2,268.96 x 1,160.46 um with the
-base's margins, 2,633,058 um2, 16,942 um2 under the limit (about two rows of the die's width). The aspect is
+base's margins, 2,633,037 um2, 16,963 um2 under the limit (about two rows of the die's width). The aspect is
 1.96:1, long side west to east. Against the base the core loses 102.24 um of width and 26.46 um of height.
 
 By the specification's definition (the synthesized netlist with every register at scan size over the core

@@ -2,8 +2,8 @@
 # Read after flow/settings.tcl (LEVEL_SETTINGS), so only what differs from the base is set here. doc/plan.rst,
 # section "Revision C", derives each figure from the base's measured demand.
 
-# Outline: 4,707 sites by 305 rows, core 2,259.36 x 1,152.90 um, die 2,268.96 x 1,160.46 um = 2,633,058 um2,
-# 16,942 um2 under the limit of 2,650,000 um2 (about two rows of the die's width)
+# Outline: 4,707 sites by 305 rows, core 2,259.36 x 1,152.90 um, die 2,268.96 x 1,160.46 um = 2,633,037 um2,
+# 16,963 um2 under the limit of 2,650,000 um2 (about two rows of the die's width)
 set core_width [expr {4707 * 0.48}]
 set core_height [expr {305 * 3.78}]
 

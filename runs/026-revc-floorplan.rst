@@ -22,7 +22,7 @@ Outline
 
    sites x rows         4,707 x 305
    core                 2,259.36 x 1,152.90 um at (4.80, 3.78)
-   die                  2,268.96 x 1,160.46 um = 2,633,058 um2  (limit 2,650,000; margin 16,942 um2)
+   die                  2,268.96 x 1,160.46 um = 2,633,037 um2  (limit 2,650,000; margin 16,963 um2)
    core less SRAMs      1,729,201 um2
    synthesized, scan    60.4%   (1,044,936 um2)
    placed               63.7%   (1,101,871 um2, spares and repair included; ceiling 65%)
