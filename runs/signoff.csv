@@ -92,3 +92,19 @@ privas_scc_revb_eco1,setup_slack_ns,0.978049
 privas_scc_revb_eco1,synth_cells,39629
 privas_scc_revb_eco1,timed_endpoints,53129
 privas_scc_revb_eco1,wire_length_um,4.33628e+06
+privas_scc_revc,bench_cycles,50902
+privas_scc_revc,bench_pixels_per_cycle,1
+privas_scc_revc,cell_area_um2,1.15239e+06
+privas_scc_revc,core_area_um2,2.60482e+06
+privas_scc_revc,die_area_um2,2.63304e+06
+privas_scc_revc,excepted_endpoints,604
+privas_scc_revc,exceptions,13
+privas_scc_revc,final_utilization_pct,66.6427
+privas_scc_revc,hold_slack_ns,0.027388
+privas_scc_revc,max_delays_ns,7.52
+privas_scc_revc,period_ns,7.52
+privas_scc_revc,power_mw,67.6991
+privas_scc_revc,setup_slack_ns,0.646381
+privas_scc_revc,synth_cells,39629
+privas_scc_revc,timed_endpoints,53141
+privas_scc_revc,wire_length_um,4.24566e+06
