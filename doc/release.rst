@@ -1,6 +1,180 @@
 ==========================
-Privas-SCC release 1.4
+Privas-SCC release 1.5
 ==========================
+
+Release 1.5 adds revision C, ``privas_scc_revc`` at 133 MHz: revision B's function with ``CACHE_OFF`` in its RTL,
+on a smaller outline (2,268.96 x 1,160.46 um, 2.633 mm2 of die against the base's 2.814 mm2) with every bus in bit
+order along its edge. The six levels of release 1.4 stay as they are and are rebuilt unchanged: ``privas_scc`` and
+``privas_scc_revb`` at 133 MHz, ``privas_scc_150`` and ``privas_scc_revb_150`` at 150 MHz, and the changed
+``privas_scc_eco1`` and ``privas_scc_revb_eco1``. The release hands seven levels to chip integration. The kit's
+extra DRC rules now ran on the final layouts of the two changed levels and of revision C.
+
+Release commit
+==============
+
+The release commit is the one that lands this file with the full record of run 028 (``runs/028-release.rst``).
+Run 028 started ``make signoff`` on a clean checkout of ``9c660f6`` and finished on ``da97232``, to which the
+checkout was fast-forwarded when the changed levels' floorplan check failed (below). The commits between them
+change the floorplan check and the changed levels' make file, which no layout stage reads, and documents. The
+commits after ``da97232`` record the figures and change documents and one comment in ``revc/settings.tcl``
+(``abccae0``), with which revision C's layout was built again and came out the same, DEF for DEF. Release 1.4 is
+commit ``3642f71`` (sources ``8576b17``, run 025), release 1.3 ``bb110f4``, release 1.2 ``003ba8d``, release 1.1
+``c1410f0`` and release 1.0 ``6815144``.
+
+What changed from 1.4
+=====================
+
+* Revision C (``doc/plan.rst``, section Revision C; review rows RC-01 to RC-03): sources made as revision B's
+  changed design's, its run list that design's with ``test=cut_frame`` and without ``test=workload``, the
+  configuration ``signoff/privas_scc_revc.toml`` on the locked ``signoff/privas_scc_revc.limits.toml``, and
+  ``revc/`` with its make file, settings and pin map.
+* Flow: a level may give settings of its own (``LEVEL_SETTINGS``, read after ``flow/settings.tcl``) and build its
+  own floorplan, pins and grid with revision A's scripts (``eco/levels.mk``). The floorplan takes its pin map from
+  a setting, writes its pin regions for a map made by rule, and can hold the outer rows' columns during global
+  placement (``column_density``). With none of these set, revision A's floorplan is the same as release 1.4's,
+  and all six released levels' final layouts are the same as run 025's, DEF for DEF (run 028).
+* Pins by rule: ``scripts/pin_rule.py`` writes ``revc/pins.txt`` from the floorplan's regions, every bus in bit
+  order and the pass-through's bits at the same heights; ``scripts/check_pins.py`` holds the placed pins to the
+  map and to bit order.
+* Floorplan check: density by region (bands, edge columns, gaps, streets) on every level, held to ceilings where
+  a level's settings give them (revision C), and the synthesized utilization beside the placed one. The street
+  blockages of a changed level come from its base's floorplan (``da97232``): run 028's first pass of the changed
+  levels' check failed for want of a ``floorplan.def`` beside their final DEF.
+* ``scripts/street_cuts.tcl``: north-south demand in the middle rows' streets at global route.
+* ``make signoff`` builds seven levels, the two changed levels and revision C side by side after the four bases;
+  ``make ci`` adds revision C through detailed placement with its pin map, pin and floorplan checks.
+* Documents: the plan's section Revision C, review rows RC-01 to RC-03, integration notes for revision C, runs 026
+  to 028, and the README's third table.
+
+Verdicts
+========
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout, with an empty build folder and an empty
+home (run 028). The kernel killed revision B's 150 MHz sign-off for memory while the four base levels were signed
+off side by side with two extra-rules runs on the machine, so ``make signoff`` stopped after that step. The rest
+of its recipe then ran by hand on the same build, each step as the recipe names it: ``make signoff-b150``, the
+changed levels' and revision C's sign-off targets, ``make compare`` and the views with their model check. Then
+``signoff run signoff/LEVEL.toml --release`` ran for each level on that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - with ``--record``
+     - ``--release``
+     - comparison
+     - timing model, slow / fast
+   * - ``privas_scc``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - reference
+     - MODEL PASS, 8.9 / 2.5 ps
+   * - ``privas_scc_revb``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 5.0 / 2.1 ps
+   * - ``privas_scc_150``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 3.6 / 1.3 ps
+   * - ``privas_scc_revb_150``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 4.3 / 1.5 ps
+   * - ``privas_scc_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 8.9 / 2.5 ps
+   * - ``privas_scc_revb_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 5.0 / 4.2 ps
+   * - ``privas_scc_revc``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - its own outline, not compared
+     - MODEL PASS, 3.0 / 1.4 ps
+
+The project's checks passed on all seven: scan flush through every chain, the four-state reset run, the
+floorplan and scan check, the clock report at 2% of the period, revision C's pin check, and the changed levels'
+mask layers. The recorded figures of the six released levels in ``runs/signoff.csv`` are run 025's, value for
+value; revision C's rows are new.
+
+Revision C
+==========
+
+Figures from run 028 (sign-off's recording run and the layout's reports); ``runs/026-revc-floorplan.rst`` and
+``runs/027-revc-closure.rst`` give how the floorplan was reached.
+
+.. code-block:: text
+
+   die / core           2,268.96 x 1,160.46 um = 2,633,037 um2 (limit 2,650,000; 16,963 um2 under)
+                        core 2,259.36 x 1,152.90 um, 4,707 sites by 305 rows
+   utilization          synthesized at scan size 60.4%, placed 63.7% (ceiling 65%), final 66.6%
+   density, placed      entropy band 77.1%, window band 76.6% (ceiling 78%); edge columns 67.1 to 75.9%;
+                        gaps of the outer rows 45.5 to 74.3%; streets 38.4, 39.0, 41.2% (ceiling 50%)
+   busiest cuts         window band 944 of 1,738 tracks (54.3%), entropy band 787 of 1,288 (61.1%);
+                        streets: cache row 241 of 402 (60.0%), upper row 293 of 624 (47.0%)
+   overflow before DR   0 gcell edges over the adjusted capacity (first route and after repair), none over
+                        the full capacity
+   setup, func          slow +0.646  typ +1.624  fast +2.204 ns
+   setup, shift         slow +6.270  typ +6.795  fast +7.077 ns
+   hold, func           slow +0.091  typ +0.099  fast +0.027 ns
+   hold, shift          slow +0.091  typ +0.099  fast +0.027 ns
+   cells                39,629 synthesized / 45,991 placed before the tree / 49,025 final (spares apart;
+                        715 spares); 12,140 registers, all in 8 scan chains
+   power                67.699 mW on revision B's workload (goal 70.13): SRAM 24.851, registers 23.761,
+                        clock 15.467, other 3.620
+   IR drop              0.21% (2.5 mV) static
+   clock report         worst register off the mean 0.107 ns (bound 0.150), SRAM advance 0.791 ns
+   pins                 PINS PASS: 11 buses, 570 bits in order; 145 pass-through pairs at the same heights
+   function             bench PASS (12 runs), lines 99.6%, branches 98.7%, mutants 27 of 30 and 19 of 20
+
+Extra DRC rules
+===============
+
+``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core):
+
+.. code-block:: text
+
+   privas_scc_eco1        0 markers, 862 rules, 10,226 s   on run 025's layout (the same as run 028's)
+   privas_scc_revb_eco1   0 markers, 862 rules, 11,007 s   on run 025's layout (the same as run 028's)
+   privas_scc_revc        not finished: started at 06:58 on run 028's layout, one core, and still in the main
+                          deck when this release landed; no figure
+
+Hand-off views
+==============
+
+``make views`` with ``RUN=`` each of the seven levels (all run in run 028) writes each level's views to
+``build/<level>/views/``, as in release 1.4. Revision C's abstract has its own outline and its 596 signal pins
+in bit order (``doc/integration.rst``, section Revision C).
+
+Open items
+==========
+
+* Revision C's outline sits 16,963 um2 under the limit, and its bands hold 77.1% and 76.6% against the ceiling
+  of 78%, so revision C has little room for more logic on this outline.
+* The 150 MHz grade's overflow before detailed routing (1 and 5 gcell edges, ``signoff/pending``), the changed
+  designs' long wires (581 and 734 um), their four unscanned registers, the locked bench's limits on cut frames and
+  ``COMMIT``, CR-03, CR-06 and the ``rtl`` check's random-simulation points are as in release 1.4 (below).
+  Revision C's ``rtl`` check rests two of 39,386 compare points on 20,000 random cycles
+  (``u_builder.length_count[31]`` and ``[32]``).
+* Revision C's bench leaves out ``test=workload`` to stay within twelve runs; the changed designs of release 1.4
+  still leave out the second ``test=stalls`` seed, and revision B's base list has no ``test=cut_frame``.
+* Not run: the kit's density deck (the block carries no fill), and the extra DRC rules on the four base levels'
+  layouts, unchanged since release 1.4, which last went through them in release 1.3's form (run 022). The extra
+  rules on revision C's layout had not finished when this release landed (above), so revision C has no extra-rules
+  figure.
+* In run 028 ``make signoff`` did not finish in one pass (memory, above), and the changed levels' floorplan check
+  was fixed during the run.
+
+Release 1.4
+===========
 
 Release 1.4 puts spare cells into the base layers of all four levels of release 1.3 and makes the first
 metal-only change of function, ``CACHE_OFF``, on both revisions of the 133 MHz grade. It hands six levels to chip
@@ -10,7 +184,7 @@ changed levels keep their base's cells, places and every layer below Via1, so th
 from Via1 to Metal5. The 150 MHz grade carries the same islands and no change.
 
 Release commit
-==============
+--------------
 
 The release commit is the one that lands this file with the full record of run 025 (``runs/025-release.rst``).
 Its design sources, flow scripts and sign-off configurations are those of commit ``8576b17``, from which run 025
@@ -20,7 +194,7 @@ through lock, design and bench alone (``6b3fea1``), make the change script stop 
 (sources ``7cf45f7``, run 022), release 1.2 ``003ba8d``, release 1.1 ``c1410f0`` and release 1.0 ``6815144``.
 
 What changed from 1.3
-=====================
+---------------------
 
 * Spare cells: ``flow/spare_cells.tcl`` places 55 islands of 13 cells (two ``sg13g2_sdfrbpq_1``, MUX2, XOR2,
   AND-OR, NAND2, NOR2, inverter, buffer, three tie-lows and a tie-high; 12,574 um2) after global placement, on the
@@ -45,7 +219,7 @@ What changed from 1.3
   metal-only change.
 
 Verdicts
-========
+--------
 
 ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout of ``8576b17``, with an empty build folder
 and an empty home, rebuilt all six levels and signed them off, then the comparison and the hand-off views with
@@ -105,7 +279,7 @@ their model check (run 025). Then ``signoff run signoff/LEVEL.toml --release`` r
      - MODEL PASS, 5.0 / 4.2 ps
 
 Figures
-=======
+-------
 
 Worst slack in ns at the slow, typical and fast corners:
 
@@ -249,7 +423,7 @@ The changed levels place no cell: their final cells are their bases', with nine 
 (run 024).
 
 Hand-off views
-==============
+--------------
 
 ``make views`` with ``RUN=`` each of the six levels (all run by ``make signoff``) writes each level's views to
 ``build/<level>/views/``: the merged GDS, the final netlist with and without supply pins, a standalone SDC for each
@@ -259,7 +433,7 @@ arrivals, the spare islands and the changed designs' masks. The views are build 
 repository.
 
 Open items
-==========
+----------
 
 * The 150 MHz grade went into detailed routing with 1 (A) and 5 (B) gcell edges over the global router's adjusted
   capacity, each by one track with free tracks beside it, where none was asked for (7 and 1 in release 1.3). A's

@@ -295,3 +295,15 @@ the files beside this one.
      - 0 (C)
      - 0
      - 1,152,385 (C)
+   * - 028
+     - ``9c660f6`` to ``da97232``
+     - release 1.5: all seven levels from a clean checkout, and the release runs
+     - as runs 023 and 027
+     - +0.934 (A), +0.978 (B), +0.527 (A 150), +0.301 (B 150), +0.935 (A changed), +0.978 (B changed),
+       +0.646 (C)
+     - 0
+     - +0.032 (A), +0.033 (B), +0.032 (A 150), +0.041 (B 150), +0.035 (A changed), +0.034 (B changed),
+       +0.027 (C)
+     - as runs 023 and 026
+     - 0
+     - as runs 023 and 027
