@@ -7,17 +7,19 @@ on a smaller outline (2,268.96 x 1,160.46 um, 2.633 mm2 of die against the base'
 order along its edge. The six levels of release 1.4 stay as they are and are rebuilt unchanged: ``privas_scc`` and
 ``privas_scc_revb`` at 133 MHz, ``privas_scc_150`` and ``privas_scc_revb_150`` at 150 MHz, and the changed
 ``privas_scc_eco1`` and ``privas_scc_revb_eco1``. The release hands seven levels to chip integration. The kit's
-extra DRC rules now ran on the final layouts of the two changed levels and of revision C.
+extra DRC rules now ran on the final layouts of the two changed levels and of revision C, with no marker.
 
 Release commit
 ==============
 
-The release commit is the one that lands this file with the full record of run 028 (``runs/028-release.rst``).
+The release commit is the one that lands this file with the full record of run 028 (``runs/028-release.rst``)
+and of run 029, the extra DRC rules on revision C (``runs/029-revc-extra-rules.rst``).
 Run 028 started ``make signoff`` on a clean checkout of ``9c660f6`` and finished on ``da97232``, to which the
 checkout was fast-forwarded when the changed levels' floorplan check failed (below). The commits between them
 change the floorplan check and the changed levels' make file, which no layout stage reads, and documents. The
 commits after ``da97232`` record the figures and change documents and one comment in ``revc/settings.tcl``
-(``abccae0``), with which revision C's layout was built again and came out the same, DEF for DEF. Release 1.4 is
+(``abccae0``), with which revision C's layout was built again and came out the same, DEF for DEF. Run 029 ran
+on ``de92c52``; the commits after it change documents only. Release 1.4 is
 commit ``3642f71`` (sources ``8576b17``, run 025), release 1.3 ``bb110f4``, release 1.2 ``003ba8d``, release 1.1
 ``c1410f0`` and release 1.0 ``6815144``.
 
@@ -44,7 +46,7 @@ What changed from 1.4
 * ``make signoff`` builds seven levels, the two changed levels and revision C side by side after the four bases;
   ``make ci`` adds revision C through detailed placement with its pin map, pin and floorplan checks.
 * Documents: the plan's section Revision C, review rows RC-01 to RC-03, integration notes for revision C, runs 026
-  to 028, and the README's third table.
+  to 029, and the README's third table.
 
 Verdicts
 ========
@@ -144,8 +146,11 @@ Extra DRC rules
 
    privas_scc_eco1        0 markers, 862 rules, 10,226 s   on run 025's layout (the same as run 028's)
    privas_scc_revb_eco1   0 markers, 862 rules, 11,007 s   on run 025's layout (the same as run 028's)
-   privas_scc_revc        not finished: started at 06:58 on run 028's layout, one core, and still in the main
-                          deck when this release landed; no figure
+   privas_scc_revc        0 markers, 862 rules, 4,448 s    on revision C's layout built again from de92c52 (run 029)
+
+Run 028's own extra-rules run of revision C was stopped with the machine before its last decks. Run 029 built
+revision C's layout again on a new machine from ``de92c52`` and ran the rules on it. Its sign-off run there
+(``make signoff-revc``) passed with every recorded figure equal to run 028's (``runs/029-revc-extra-rules.rst``).
 
 Hand-off views
 ==============
@@ -167,9 +172,7 @@ Open items
 * Revision C's bench leaves out ``test=workload`` to stay within twelve runs; the changed designs of release 1.4
   still leave out the second ``test=stalls`` seed, and revision B's base list has no ``test=cut_frame``.
 * Not run: the kit's density deck (the block carries no fill), and the extra DRC rules on the four base levels'
-  layouts, unchanged since release 1.4, which last went through them in release 1.3's form (run 022). The extra
-  rules on revision C's layout had not finished when this release landed (above), so revision C has no extra-rules
-  figure.
+  layouts, unchanged since release 1.4, which last went through them in release 1.3's form (run 022).
 * In run 028 ``make signoff`` did not finish in one pass (memory, above), and the changed levels' floorplan check
   was fixed during the run.
 

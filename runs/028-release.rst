@@ -78,5 +78,5 @@ Extra DRC rules
 
    privas_scc_eco1        0 markers, 862 rules, 10,226 s   on run 025's layout (the same as run 028's)
    privas_scc_revb_eco1   0 markers, 862 rules, 11,007 s   on run 025's layout (the same as run 028's)
-   privas_scc_revc        not finished: started at 06:58 on run 028's layout, one core, and still in the main
-                          deck when this record was written; no figure
+   privas_scc_revc        not finished: started at 06:58 on run 028's layout, one core, and stopped with the
+                          machine in its last decks; run 029 ran it on the layout built again: 0 markers

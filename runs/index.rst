@@ -307,3 +307,14 @@ the files beside this one.
      - as runs 023 and 026
      - 0
      - as runs 023 and 027
+   * - 029
+     - ``de92c52``
+     - the kit's extra DRC rules on revision C's layout, built again on a new machine (sign-off's figures as
+       run 028's)
+     - 49,740 (C)
+     - +0.646 (C) at sign-off
+     - 0
+     - +0.027 (C) at sign-off
+     - as run 026
+     - 0, and 0 of the kit's extra rules
+     - 1,152,385 (C)
