@@ -315,7 +315,9 @@ module privas_scc_tb;
 
       // The core may fill its window for the frame once pix_sof is presented, before it takes the pixel
       if (i == 0) begin
-        frame_memory.start_frame(frame_field(f, FRAME_REFILL) != 0, frame_field(f, FRAME_REFILL_BASE), count / 256);
+        frame_memory.start_frame(frame_field(f, FRAME_REFILL) != 0, frame_field(f, FRAME_REFILL_BASE),
+                                 (frame_field(f, FRAME_WIDTH) == 0 ? 1 : frame_field(f, FRAME_WIDTH))
+                                 * (frame_field(f, FRAME_HEIGHT) == 0 ? 1 : frame_field(f, FRAME_HEIGHT)));
         sof_presented_cycle[f] = core_cycle;
       end
       send_pixel(pixel_data[offset + i], i == 0, buffer, accepted);

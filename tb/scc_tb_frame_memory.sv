@@ -49,6 +49,11 @@ module scc_tb_frame_memory (
   int refill_base = 0;
   int refill_tiles = 0;
 
+  // The frame before may still fetch its own columns until the next frame starts, a cut frame too
+  bit earlier_allowed = 0;
+  int earlier_base = 0;
+  int earlier_tiles = 0;
+
   // Guard after a core reset alone
   bit draining = 0;
   bit pending_at_reset = 0;
@@ -92,6 +97,9 @@ module scc_tb_frame_memory (
   endfunction
 
   function automatic void start_frame(bit allowed, int base, int tiles);
+    earlier_allowed = refill_allowed;
+    earlier_base = refill_base;
+    earlier_tiles = refill_tiles;
     refill_allowed = allowed;
     refill_base = base;
     refill_tiles = tiles;
@@ -142,7 +150,10 @@ module scc_tb_frame_memory (
         else if (draining && owed() != 0)
           fail($sformatf("new frame-memory request %h accepted while %0d beats from before the core reset are owed",
                          address, owed()));
-        if (!refill_allowed)
+        if (earlier_allowed && address >= earlier_base && address < earlier_base + 48 * earlier_tiles
+            && (address - earlier_base) % 48 == 0)
+          ;
+        else if (!refill_allowed)
           fail($sformatf("frame-memory request %h for a frame without PREV_VALID or a previous-frame engine", address));
         else if (address < refill_base || address >= refill_base + 48 * refill_tiles || (address - refill_base) % 48 != 0)
           fail($sformatf("frame-memory request %h is not a tile of the previous frame at %h (%0d tiles)",
