@@ -84,6 +84,7 @@ module privas_scc
   logic            start_ok;
   logic [15:0]     column_ready;
   logic            frame_start;
+  logic            frame_stop;
   logic            frame_fetch;
   logic [7:0]      frame_width;
   logic [7:0]      frame_height;
@@ -215,6 +216,7 @@ module privas_scc
     .start_ok         (start_ok),
     .column_ready     (column_ready),
     .frame_start      (frame_start),
+    .frame_stop       (frame_stop),
     .frame_fetch      (frame_fetch),
     .frame_width      (frame_width),
     .frame_height     (frame_height),
@@ -267,6 +269,7 @@ module privas_scc
     .rst_n         (core_rst_sync_n),
     .scan_mode     (scan_mode),
     .frame_start   (frame_start),
+    .frame_stop    (frame_stop),
     .frame_fetch   (frame_fetch),
     .frame_width   (frame_width),
     .frame_height  (frame_height),

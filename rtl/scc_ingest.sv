@@ -35,6 +35,7 @@ module scc_ingest
 
   // Frame setup for the window
   output logic             frame_start,
+  output logic             frame_stop,
   output logic             frame_fetch,
   output logic [7:0]       frame_width,
   output logic [7:0]       frame_height,
@@ -475,6 +476,9 @@ module scc_ingest
     end
   end
 
+  // A frame request stops the window's fetch at once, since the values below change for the new frame from
+  // STATE_SETUP on
+  assign frame_stop = frame_request;
   assign frame_fetch = |engine_previous;
   assign frame_width = width;
   assign frame_height = height;

@@ -316,15 +316,18 @@ module scc_ring
   // Publication
   // The bank loads once after reset and on every commit, and a republication only flips the toggle. A load waits
   // one cycle after any flip, so the bank holds for at least two ring cycles after every toggle edge while the core
-  // needs at most four core cycles to capture it.
+  // needs at most four core cycles to capture it. A ring reset clears the toggle between two edges, which is a
+  // toggle edge too: the bank does not load while the ring logic is in reset nor at the first two edges after it
+  // leaves reset, and the defaults load at the third.
   bank_t publish_bank;
   logic publish_toggle;
   logic publish_pending;
   logic publish_flipped;
+  logic [1:0] publish_settle;
   logic publish_load;
   logic publish_flip;
 
-  assign publish_load = publish_pending && !publish_flipped;
+  assign publish_load = publish_pending && !publish_flipped && !publish_settle[1];
   assign publish_flip = publish_load || republish;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -332,10 +335,12 @@ module scc_ring
       publish_pending <= 1'b1;
       publish_toggle <= 1'b0;
       publish_flipped <= 1'b0;
+      publish_settle <= 2'b11;
     end else begin
       publish_pending <= commit || (publish_pending && !publish_load);
       publish_toggle <= publish_toggle ^ publish_flip;
       publish_flipped <= publish_flip;
+      publish_settle <= {publish_settle[0], 1'b0};
     end
   end
 
@@ -462,10 +467,13 @@ module scc_ring
   end
 
   // Hold times of the two banks, on which their crossings rest
-  // A toggle edge from a ring reset is left out. In the functional mode the reset synchronizer holds the bank
-  // for three more ring cycles after it, and a test-mode reset pulse needs no such margin.
+  // The publication bank changes only at a ring_clk edge with no toggle edge in the two periods before it: none
+  // since the edge before, and none since the edge two before unless it was a flip at that edge. This covers every
+  // toggle edge, a ring reset's between two edges included, and holds through the ring reset as well.
   property publish_bank_held;
-    @(posedge ring_clk) disable iff (!ring_rst_n) $changed(publish_toggle) && $past(publish_flip) |=> $stable(publish_bank);
+    @(posedge ring_clk)
+      $changed(publish_bank) |-> $past(publish_toggle, 1) == $past(publish_toggle, 2)
+                                 && ($past(publish_toggle, 2) == $past(publish_toggle, 3) || $past(publish_flip, 3));
   endproperty
   assert property (publish_bank_held);
 

@@ -2,6 +2,8 @@
 // Bank accesses follow the column of the pixel that issues: column 0 writes the finished row of the current
 // tile, columns 1..2*NUM_ENGINES read the two tile rows each engine needs for the next row, and the refill
 // takes every other cycle. Each slot counts the rows written for the tile it holds, and a read waits for them.
+// A group of three slots holds the column of one tile: it is handed on when a tile starts or a frame starts,
+// and holds the new column's rows only from the start of that column's refill.
 module scc_window
   import scc_pkg::*;
 #(
@@ -13,6 +15,7 @@ module scc_window
 
   // Frame setup
   input  logic             frame_start,
+  input  logic             frame_stop,
   input  logic             frame_fetch,
   input  logic [7:0]       frame_width,
   input  logic [7:0]       frame_height,
@@ -82,8 +85,10 @@ module scc_window
     return 2'd3;
   endfunction
 
-  // Rows written per slot for the tile it holds
+  // Rows written per slot for the tile it holds, and per slot group whether it holds its present column
   logic [SLOTS_USED-1:0][4:0] row_count;
+  logic [3:0]      group_valid;
+  logic [1:0]      group_handed;
 
   // Engine row addresses for the prepared row
   logic [NUM_ENGINES-1:0][7:0] address_first;
@@ -227,13 +232,22 @@ module scc_window
     end
   end
 
-  // An engine is ready once both its rows are written for the tiles their slots hold
+  // A row of a slot is readable once it is written for the tile the slot holds. A refill slot's count is that of
+  // its column only while its group is valid.
+  function automatic logic row_readable(input logic [7:0] address, input logic [3:0] valid,
+                                        input logic [SLOTS_USED-1:0][4:0] count);
+    logic current;
+    current = (address[7:4] >= 4'(SLOT_THIS_BASE)) || valid[slot_group(address[7:4])];
+    return current && (count[address[7:4]] > {1'b0, address[3:0]});
+  endfunction
+
+  // An engine is ready once both its rows are readable
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       logic first_in;
       logic second_in;
-      first_in = row_count[address_first[e][7:4]] > {1'b0, address_first[e][3:0]};
-      second_in = row_count[address_second[e][7:4]] > {1'b0, address_second[e][3:0]};
+      first_in = row_readable(address_first[e], group_valid, row_count);
+      second_in = row_readable(address_second[e], group_valid, row_count);
       engine_ready[e] = !prepared || !offered[e] || (first_in && (!need_second[e] || second_in));
     end
   end
@@ -387,6 +401,28 @@ module scc_window
     end
   end
 
+  // Slot groups. Every group is handed on at a frame start, and the group of column k - 2 to column k + 2 when
+  // tile k starts, since tile k - 1, the last to read column k - 2, has ended. A group turns valid at its column's
+  // item_go, which clears its counts, unless the group has been handed on beyond that column by then: an item that
+  // goes late, after tile k + 2 has started, fills its slots but leaves them invalid, and a hand-on at the same edge
+  // wins.
+  assign group_handed = tiles_started[1:0] + 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_valid <= '0;
+    end else if (frame_start) begin
+      group_valid <= '0;
+    end else begin
+      if (item_go && tiles_started <= item + 16'd2) begin
+        group_valid[item[1:0]] <= 1'b1;
+      end
+      if (tile_start) begin
+        group_valid[group_handed] <= 1'b0;
+      end
+    end
+  end
+
   // Item k waits until tile k-2 has started and its slot group has no request left
   always_comb begin
     item_go = (fetch_state == FETCH_ITEM) && (item_band < frame_height) && (item <= tiles_started + 16'd1)
@@ -468,6 +504,13 @@ module scc_window
           fetch_state <= FETCH_IDLE;
         end
       endcase
+      // The next frame's request stops the fetch of this frame's columns before its values change. A request
+      // already offered stays offered until taken.
+      if (frame_stop) begin
+        fetch_state <= FETCH_IDLE;
+        address_step <= '0;
+        req_valid <= req_valid && !request_accept;
+      end
       if (frame_start) begin
         fetch_state <= frame_fetch ? FETCH_ITEM : FETCH_IDLE;
         tiles_started <= '0;
@@ -615,7 +658,7 @@ module scc_window
 
   // An engine reads only rows written for the tile its slot holds, and every slot fills in row order
   property read_of_written_row;
-    @(posedge clk) disable iff (!rst_n) event_read |-> row_count[event_address[7:4]] > {1'b0, event_address[3:0]};
+    @(posedge clk) disable iff (!rst_n) event_read |-> row_readable(event_address, group_valid, row_count);
   endproperty
   assert property (read_of_written_row);
 
