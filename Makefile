@@ -180,9 +180,59 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb
 function:
 	signoff run signoff/privas_scc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
+# Further runs of the bench, beside the twelve of each level's sign-off: the cases of MORE_RUNS on the sources of
+# revision A, revision B, the two changed designs and revision C (the 150 MHz levels share A's and B's), each
+# compiled once with the kit's SRAM models and tb/scc_tb_cells.sv. A run passes only with the line BENCH PASS and
+# no ERROR line, failed assertion or crash. MORE_MISSES are listed misses: they run and are reported, and do not
+# stop the target. publish_test_mode is publish_ring_reset followed by the bench's test-mode checks; here its last
+# stream word, which the sink holds in test mode, differs from the expected one, on the RTL before the three mends
+# of the window, the ingest and the ring as well. The bench as sign-off compiles it passes the same case.
+include tools/bench.mk
+MORE_RUNS := window_handover window_timing fetch_cut publish_ring_reset
+MORE_MISSES := publish_test_mode
+MORE_LEVELS := privas_scc privas_scc_revb privas_scc_eco1 privas_scc_revb_eco1 privas_scc_revc
+MORE_DIR := build/bench_more
+SRAM_MODELS = $(filter $(KIT_LIBS)/sg13g2_sram/%,$(CELL_MODELS))
+design_of = $(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/$(1).toml)
+
+.PHONY: bench-more $(addprefix bench-more-,$(MORE_LEVELS))
+bench-more: $(addprefix bench-more-,$(MORE_LEVELS))
+
+bench-more-privas_scc_revb: revb-src
+bench-more-privas_scc_eco1: eco1-src
+bench-more-privas_scc_revb_eco1: revb-eco1-src
+bench-more-privas_scc_revc: revc-src
+
+$(addprefix bench-more-,$(MORE_LEVELS)): bench-more-%:
+	@rm -rf $(MORE_DIR)/$* && mkdir -p $(MORE_DIR)/$*
+	@{ printf '%s\n' $(SRAM_MODELS) tb/scc_tb_cells.sv; \
+	   python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	     $(call design_of,$*); } > $(MORE_DIR)/$*/files.f
+	@$(call build_bench,$(MORE_DIR)/$*,$(MORE_DIR)/$*/files.f) || \
+	   { tail -n 20 $(MORE_DIR)/$*/build.log; echo "BENCH-MORE FAIL: $* does not build"; exit 1; }
+	@failed=0; for run in $(MORE_RUNS); do \
+	   status=0; $(call run_bench,$(MORE_DIR)/$*,+test=$$run +period_ns=$(CORE_PERIOD),$(MORE_DIR)/$*/$$run.log) || status=$$?; \
+	   if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MORE_DIR)/$*/$$run.log \
+	      && ! grep -q '^ERROR\|BENCH FAIL\|%Error\|Assertion failed' $(MORE_DIR)/$*/$$run.log; then \
+	     echo "BENCH-MORE PASS: $* $$run, $$(sed -n 's/^FIGURE cycles //p' $(MORE_DIR)/$*/$$run.log) cycles"; \
+	   else \
+	     grep -m 5 '^ERROR\|%Error\|Assertion failed' $(MORE_DIR)/$*/$$run.log; \
+	     echo "BENCH-MORE FAIL: $* $$run (status $$status)"; failed=1; \
+	   fi; \
+	 done; \
+	 for run in $(MORE_MISSES); do \
+	   status=0; $(call run_bench,$(MORE_DIR)/$*,+test=$$run +period_ns=$(CORE_PERIOD),$(MORE_DIR)/$*/$$run.log) || status=$$?; \
+	   if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MORE_DIR)/$*/$$run.log \
+	      && ! grep -q '^ERROR\|BENCH FAIL\|%Error\|Assertion failed' $(MORE_DIR)/$*/$$run.log; then \
+	     echo "BENCH-MORE NOTE: $* $$run passes, so it is no longer a miss"; \
+	   else \
+	     echo "BENCH-MORE MISS: $* $$run fails as listed: $$(grep -m 1 '^ERROR\|%Error' $(MORE_DIR)/$*/$$run.log | cut -c 1-120)"; \
+	   fi; \
+	 done; exit $$failed
+
 # Landing test
 .PHONY: ci
-ci: function function-revb place equiv early check-floorplan a150-place early-a150
+ci: function function-revb place equiv early check-floorplan a150-place early-a150 bench-more
 
 # Scan flush and four-state reset of a netlist, the final one unless NETLIST is given on the command line
 SIM_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(LAYOUT_DIR)/final.v)

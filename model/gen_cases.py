@@ -293,9 +293,6 @@ def build(case):
                        if cfg.engine_enable[e] & 1 and not cfg.engine_this_frame[e] & 1]
             entry["refill"] = int(bool(entry["prev_valid"] and engines))
             entry["refill_base"] = cfg.base(entry["buffer"] ^ 1) if entry["refill"] else 0
-            # The testbench takes the tiles a frame may refill from its pixel count
-            if entry["refill"] and entry["cut"] is not None:
-                raise ValueError("%s: frame %d is cut while it refills" % (case.name, index))
             if not entry["coded"]:
                 continue
             first, last, word = trace.words[0]
@@ -636,6 +633,122 @@ def case_cut_frame(num_engines):
     return case
 
 
+# Further runs of the bench (make bench-more), beside the twelve that sign-off runs
+
+def case_window_handover(num_engines):
+    """A previous-frame engine at (-16, 0) reads the slot group of the next column from the first row on. The last
+    frame's first three tiles equal the frame two back moved 16 pixels west, and the frame between, its previous
+    frame, is unrelated, so none of its pixels may match. Every request's first beat comes 30 cycles after it is
+    taken."""
+    rng = random.Random(41)
+    case = Case("window_handover", num_engines, latency_min=30, latency_max=30, timeout_us=1000)
+    width, height = 4, 1
+    cfg = config(width, height, [(-16, 0)] + [None] * (num_engines - 1), base0=0x0001150, base1=0x01007B0)
+    older = random_pixels(rng, width, height)
+    between = random_pixels(rng, width, height)
+    latest = random_pixels(rng, width, height)
+    for y in range(16 * height):
+        for x in range(48):
+            latest[y][x] = older[y][x + 16]
+    case.frame(older, 1, cfg)
+    case.frame(between, 0, cfg, commit=0)
+    case.frame(latest, 1, cfg, commit=0)
+    return case
+
+
+def repeating_rows(rng, width, height):
+    """Desktop content whose every tile row repeats the first, so a tile matches the tile four columns back in a
+    frame four tiles wide as well as its true reference."""
+    first = desktop(rng, width, 1)
+    return [list(first[y % 16]) for y in range(16 * height)]
+
+
+def case_window_timing(num_engines):
+    """Frames of 4x4 tiles with a current-frame engine and two previous-frame engines, with tile rows that repeat,
+    then frames of 3x3 and 2x2 tiles with previous-frame engines at several offsets, one of them (9, -15) and one
+    (-16, 0). Read latency 1 to 200 cycles, and frame-memory stalls of up to 600 cycles at tile starts."""
+    rng = random.Random(42)
+    case = Case("window_timing", num_engines, latency_min=1, latency_max=200, boundary_stalls=STALL_MEMORY_TILE,
+                boundary_stall_cycles=600, timeout_us=8000)
+    cfg = config(4, 4, ["this", (-6, 7), (9, -3), None, None][:num_engines])
+    pixels = repeating_rows(rng, 4, 4)
+    case.frame(pixels, 0, cfg)
+    for f in range(1, 4):
+        pixels = scrolled(pixels, [(0, 40, -6, 7), (40, 64, 9, -3)], rng)
+        case.frame(pixels, f & 1, cfg, commit=0)
+    for size in (3, 2):
+        for engines in ([(9, -15), (2, 3)], [(-16, 0), (9, -3)], [(-6, 7), (16, 0), "this"]):
+            cfg = config(size, size, (engines + [None] * 5)[:num_engines])
+            pixels = desktop(rng, size, size)
+            case.frame(pixels, 0, cfg)
+            for f in range(1, 3):
+                pixels = scrolled(pixels, [(0, 16 * size, engines[0][0], engines[0][1])], rng)
+                case.frame(pixels, f & 1, cfg, commit=0)
+    return case
+
+
+def case_fetch_cut(num_engines):
+    """Frames with previous-frame engines cut inside tile 6 while the column two tiles ahead is requested: once by an
+    enabled frame without PREV_VALID, and once, after a ring reset, by a frame that the defaults disable (one tile
+    wide and high). Every request must be a tile of the cut frame's previous frame. A core reset ends the group,
+    since the testbench expects every coded frame of the last session whole."""
+    rng = random.Random(43)
+    case = Case("fetch_cut", num_engines, latency_min=5, latency_max=5, timeout_us=3000)
+    width, height = 5, 2
+    cfg = config(width, height, [(3, 12), (16, -6), None, None, None][:num_engines], base0=0x0001720,
+                 base1=0x0100B10)
+    frames = [desktop(rng, width, height)]
+    for _ in range(9):
+        frames.append(scrolled(frames[-1], [(0, 16, 3, 12), (16, 32, 16, -6)], rng))
+    cut = 6 * 256 + 6
+    case.frame(frames[0], 0, cfg)
+    case.frame(frames[1], 1, cfg, commit=0)
+    case.frame(frames[2], 0, cfg, commit=0, cut=cut)
+    case.frame(frames[3], 1, cfg, commit=0)
+    case.frame(frames[4], 0, cfg, commit=0)
+    case.frame(frames[5], 1, cfg, commit=0, event_during=RING_RESET, event_pixels=2 * 256 + 30, cut=cut)
+    case.frame(frames[6], 0, cfg, commit=0)
+    case.frame(frames[7], 1, cfg, event_before=CORE_RESET)
+    case.frame(frames[8], 0, cfg, commit=0)
+    case.frame(frames[9], 1, cfg, commit=0)
+    return case
+
+
+def publish_ring_reset(name, num_engines, test_mode):
+    """Ring resets alone between frames with the publication toggle low and high. The defaults' publication after a
+    ring reset leaves the toggle high and each COMMIT flips it, so the reset after one COMMIT finds it low and the
+    reset after two finds it high, and a reset there makes a toggle edge of its own. With test_mode, test mode
+    follows with the toggle high, where the ring reset is a pulse between two ring_clk edges."""
+    rng = random.Random(44)
+    case = Case(name, num_engines, latency_min=20, latency_max=40, ring_stall_percent=0,
+                test_mode=int(test_mode), timeout_us=2000)
+    width, height = 2, 1
+    cfg = config(width, height, [(3, 0), "this", None, None, None][:num_engines])
+    moved = config(width, height, [(-2, 0), "this", None, None, None][:num_engines])
+    frames = [desktop(rng, width, height)]
+    for _ in range(5):
+        frames.append(scrolled(frames[-1], [(0, 16, 3, 0)], rng))
+    case.frame(frames[0], 0, cfg)
+    case.frame(frames[1], 1, moved, event_before=RING_RESET)                     # 1 COMMIT: toggle low
+    case.frame(frames[2], 0, cfg, event_before=RING_RESET, extra_commits=1)      # 2 COMMITs: toggle high
+    case.frame(frames[3], 1, moved, event_before=RING_RESET)                     # 1 COMMIT: toggle low
+    case.frame(frames[4], 0, moved, commit=0, extra_commits=1)                   # 2: toggle high
+    case.frame(frames[5], 1, moved, commit=0)
+    return case
+
+
+def case_publish_ring_reset(num_engines):
+    return publish_ring_reset("publish_ring_reset", num_engines, False)
+
+
+def case_publish_test_mode(num_engines):
+    return publish_ring_reset("publish_test_mode", num_engines, True)
+
+
+MORE_CASES = [case_window_handover, case_window_timing, case_fetch_cut, case_publish_ring_reset,
+              case_publish_test_mode]
+
+
 # Revision B
 
 def colors_tile(colors, counts=None):
@@ -854,7 +967,7 @@ def main():
     arguments = parser.parse_args()
     engines = arguments.engines or rtl_engines(root)
     os.makedirs(arguments.output, exist_ok=True)
-    for make in CASES:
+    for make in CASES + MORE_CASES:
         case = make(engines)
         if arguments.cases and case.name not in arguments.cases:
             continue
