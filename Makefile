@@ -185,8 +185,8 @@ function:
 # compiled once with the kit's SRAM models and tb/scc_tb_cells.sv. A run passes only with the line BENCH PASS and
 # no ERROR line, failed assertion or crash. MORE_MISSES are listed misses: they run and are reported, and do not
 # stop the target. publish_test_mode is publish_ring_reset followed by the bench's test-mode checks; here its last
-# stream word, which the sink holds in test mode, differs from the expected one, on the RTL before the three mends
-# of the window, the ingest and the ring as well. The bench as sign-off compiles it passes the same case.
+# stream word, which the sink holds in test mode, differs from the expected one, while the bench as sign-off
+# compiles it passes the same case.
 include tools/bench.mk
 MORE_RUNS := window_handover window_timing fetch_cut publish_ring_reset
 MORE_MISSES := publish_test_mode

@@ -98,7 +98,7 @@ Clocks and resets
 
 ``core_clk`` runs at 133 MHz or, in the 150 MHz grade, at 150 MHz, and ``ring_clk`` at 25 MHz, with no
 relation between them. The
-crossings between them hold for any ``ring_clk`` period from 2 to 8 ``core_clk`` periods. In the
+crossings between them hold for any ``ring_clk`` period from 2 to 7 ``core_clk`` periods. In the
 ``shift`` mode both run at 25 MHz with ``scan_mode`` high. ``scan_en`` and ``scan_mode`` must be low in
 the ``func`` mode. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and each stays
 within one clock domain.
@@ -111,8 +111,11 @@ fourth at the earliest, one edge later than in release 1.2 (the interface specif
 The ring takes its first byte at the fifth ``ring_clk`` edge at the earliest after
 ``ring_rst_n`` rises. Asserting both
 resets together resets everything, including the frame-memory guard that remembers owed response
-beats. The chip top must therefore reset the DRAM controller's read port for this block whenever it
-holds both resets low at once, and never while only ``core_rst_n`` is low.
+beats, and any overlap of the two low periods counts, however short. The chip top must therefore
+either reset the DRAM controller's read port for this block with every overlap, or keep the two low
+periods apart (releasing one reset and asserting the other in one write can overlap them by the skew
+between the two), and never reset that port while only ``core_rst_n`` is low. Software writes
+``COMMIT`` only while ``core_clk`` runs, since two publications while it is stopped cancel.
 
 After a core reset the encoder clears its color cache for 256 cycles with ``pix_ready`` low, then
 takes and drops pixels until the next frame start. After a ring reset the registers are back at their
@@ -166,8 +169,9 @@ Stream output
 The stream is a sequence of packets, each ending with ``cs_last``. A frame header is a packet of one
 word, marked with both ``cs_first`` and ``cs_last``, and each tile is one packet of at most 99 words.
 A core reset of the encoder can cut a packet off before its ``cs_last``. After the reset the next
-word is always a frame header with ``cs_first`` high, with frame number 0 and without the
-previous-frame flag, so the remote decoder can restart there.
+word is always a frame header with ``cs_first`` high and without the previous-frame flag, so the
+remote decoder can restart there. Its frame number is 0, or one more for each frame after the reset
+that was cut inside its first tile, which sends nothing.
 
 The packetizer must discard an unfinished packet when it sees ``cs_first``, and must rely on nothing
 else, such as the encoder's reset, to find packet boundaries. It may cut network packets at any

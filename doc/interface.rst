@@ -98,7 +98,8 @@ Pixel input (core_clk)
      - 1
      -
      - number of the frame buffer (0 or 1) into which the capture block writes this frame. Sampled
-       while the pixel that has ``pix_sof`` high waits to be taken.
+       while the pixel that has ``pix_sof`` high waits to be taken or, for a pixel that cuts an open
+       frame, when it is taken.
 
 Frame memory (core_clk)
 -----------------------
@@ -295,11 +296,13 @@ register (1 to 255, and a value of 0 counts as 1). Pixels arrive tile by tile, t
 (tile n = ty * W + tx), and pixels inside a tile in raster order (p = row * 16 + col). A 1080-line
 frame is padded to 68 tile rows by the capture block.
 
-A frame starts with the pixel that has ``pix_sof`` high. The core does not take that pixel at once.
-When it is idle and sees the pixel offered, it latches its configuration snapshot (the published copy
-of the registers that it holds) and samples ``pix_buffer``, two ``core_clk`` edges after
-``pix_valid`` rises with ``pix_sof`` at the earliest. It then sets the frame up, fills the window for
-tile 0 and prepares row 0 while the pixel waits with ``pix_ready`` low, and takes it only then. This
+A frame starts with the pixel that has ``pix_sof`` high. When the core is idle it does not take that
+pixel at once: it latches its configuration snapshot (the published copy of the registers that it
+holds) and samples ``pix_buffer``, two ``core_clk`` edges after ``pix_valid`` rises with ``pix_sof``
+at the earliest. It then sets the frame up, fills the window for tile 0 and prepares row 0 while the
+pixel waits with ``pix_ready`` low, and takes it only then. A pixel with ``pix_sof`` high that cuts
+an open frame is taken like a pixel of that frame and held inside while the new frame is set up, and
+the snapshot and ``pix_buffer`` are latched two ``core_clk`` edges after it is taken. This
 took about 200 cycles in the workload run, at a read latency of 20 to 60 cycles. The frame ends after
 W * H * 256 pixels. If the core holds no published copy yet (``STATUS`` bit 1 low, after a core
 reset), the frame start waits until the copy arrives, and then uses it.
@@ -395,13 +398,15 @@ stores and reads back all 8 bits, including the bits that have no effect.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``PREV_VALID`` of the last frame the core started coding, [1] the core holds a
-       published copy
+     - [0] ``PREV_VALID`` of the last frame the core started coding, taken while the core sets the
+       frame up, at the latest when it takes the frame's second pixel; a frame with ``ENABLE`` low
+       leaves it unchanged. [1] the core holds a published copy
    * - 0x22
      - ``FRAMES``
      - RO
      - 0
-     - frames completely sent since the last core reset, modulo 256
+     - frames completely sent since the last core reset, modulo 256. A frame cut by the next pixel
+       with ``pix_sof`` high is not counted.
 
 The group address E is 0x10, 0x14, 0x18 and 0x1C for engines 0 to 3, and 0x24 for engine 4, whose group
 would otherwise fall on ``COMMIT``. Engine registers for e at or above ``NUM_ENGINES`` exist and read
@@ -413,11 +418,14 @@ Publication
 
 Writing ``COMMIT`` copies the staged registers into a held bank and flips a toggle. The core
 synchronizes the toggle and then captures the bank, so it never sees half a change. The bank stays
-unchanged for at least two ``ring_clk`` periods after each toggle edge, and the core captures it
+unchanged for at least two ``ring_clk`` periods after each toggle edge, the one that a ring reset
+makes included, and the core captures it
 within four ``core_clk`` periods. The core uses the captured copy only from the next frame start on.
 A publication reaches the core within 4 ``ring_clk`` periods and 4 ``core_clk`` periods after the
 last byte of the ``COMMIT`` message is taken at ``ring_in``. Software therefore writes the registers
-it wants to change, then ``COMMIT``.
+it wants to change, then ``COMMIT``. ``COMMIT`` is written only while ``core_clk`` runs: the
+publication reaches the core as a toggle, so two ``COMMIT`` writes while ``core_clk`` is stopped
+cancel, and the core keeps its copy while the registers read the new values.
 
 After a ring reset the ring side publishes its defaults once. A core reset clears the core's copy,
 which goes back to the register defaults. While the ring side sees the core without a copy, it
@@ -591,7 +599,8 @@ Previous frame
 
 * frame f-1 was coded (its snapshot had ``ENABLE`` set) and all its W * H tiles were taken,
 * no core reset has happened since frame f-1 began,
-* frame f has the same ``WIDTH``, ``HEIGHT``, ``BASE0`` and ``BASE1`` as frame f-1,
+* frame f has the same W and H as used and the same bits 27:0 of ``BASE0`` and ``BASE1`` as frame
+  f-1,
 * ``pix_buffer`` of frame f differs from ``pix_buffer`` of frame f-1.
 
 The previous frame is read from the base of the buffer that frame f-1 named, so frame f with
@@ -1023,10 +1032,15 @@ row bits [128k+127:128k].
 
 Every request reads one whole tile of the previous frame (address B + 48n, length 48), where B is
 ``BASEb`` of the buffer b that the previous frame named. Requests are made only for frames with
-``PREV_VALID`` set and at least one enabled previous-frame engine whose offsets lie within -16 to 16,
-and only for tiles inside the frame that the window of the current or the next tile can use (the 3x3
-tiles around the co-located tile and the next column east). The order and timing of the requests are
-otherwise free. At most four requests are outstanding, counting one that waits for
+``PREV_VALID`` set and at least one enabled previous-frame engine whose offsets lie within -16 to 16.
+For each tile n of such a frame, in raster order, the window fetches its column: the tiles n - W, n
+and n + W that lie inside the frame. The columns of tiles 0 and 1 are requested once the frame is set
+up and that of tile n + 2 once tile n has started, so the first two columns of a tile row load while
+the row before ends, a frame one or two tiles wide reads some tiles twice, and under stalls a column
+can be requested after the frame's last pixel. The fetch of a frame stops when the core takes the
+next frame's pixel with ``pix_sof`` high or, with no frame open, first sees it at the port. A request
+then waiting for ``fm_req_ready`` stays offered until taken, and the frame's remaining columns are
+not requested, also when the frame was cut. The timing of the requests is otherwise free. At most four requests are outstanding, counting one that waits for
 ``fm_req_ready``. Responses must come back in request order. While a request waits for
 ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay stable.
 
@@ -1046,7 +1060,7 @@ in cycle c - 1. It sets it low when both of these hold, and high otherwise:
 
 While pixels issue, the current-tile write and the engine reads hold the banks for up to
 2 * ``NUM_ENGINES`` + 1 consecutive cycles of every 16, so ``fm_rsp_ready`` is low for at most that
-many cycles in a row. Because the ready is decided a cycle early, such a run ends with a cycle in
+many cycles in a row, at any time. Because the ready is decided a cycle early, such a run ends with a cycle in
 which the banks are already free. When the controller leaves a cycle without a beat, a beat that
 would only have been the second of its row can be held back as well, and the shifted row phase can
 make a later beat wait for a whole run, so one missing beat can delay later beats by up to
@@ -1082,7 +1096,9 @@ edge 4 at the earliest. The rest of the core leaves reset after edge 3. A core r
 * holds ``pix_ready`` low for the reset and for the 256 cycles that clear the cache afterwards,
 * drops pixels until the next pixel with ``pix_sof`` high, whose frame has ``PREV_VALID`` low and
   frame number 0,
-* restarts the stream with that frame's header, with ``cs_first`` high,
+* restarts the stream with a frame header with ``cs_first`` high: the first header sent after the
+  reset has ``PREV_VALID`` low and number 0, or one more for each frame cut inside its first tile,
+  which sends nothing,
 * restarts ``FRAMES`` at 0,
 * keeps ``fm_req_valid`` high for a request that was waiting when the reset came, until the
   controller takes it, and raises no new request while the core is in reset,
@@ -1105,18 +1121,22 @@ Ring reset alone
 so the first byte can be taken at edge 5. ``ring_out_valid`` is low from the assertion until a message
 has been taken after the release, and a message that was being forwarded is cut off. The registers
 return to their defaults, which disable the encoder, and the ring side publishes them once, at
-edge 4. The core finishes the frame in progress with the values it latched. A frame whose pixel with
-``pix_sof`` is first offered later than 5 ``ring_clk`` and 4 ``core_clk`` periods after
-``ring_rst_n`` rises uses the defaults and is dropped, as are the following frames until software
-enables the encoder again. A frame that starts earlier may still use the previous copy.
+edge 6. The held bank keeps the copy it had from the assertion until then, so a frame uses either
+that copy or the defaults, whole. The core finishes the frame in progress with the values it latched.
+A frame whose pixel with ``pix_sof`` is first offered later than 7 ``ring_clk`` and 4 ``core_clk``
+periods after ``ring_rst_n`` rises uses the defaults and is dropped, as are the following frames until
+software enables the encoder again. A frame that starts earlier may still use the previous copy.
 
 Both resets
 -----------
 
 While both resets are low, the control logic of the core, the guard and the ring is reset at once,
-asynchronously. The guard forgets any owed beats and drops ``fm_req_valid``, even for a request that
-was waiting for ``fm_req_ready``. The DRAM controller must therefore drop its own outstanding
-responses to this port at the same time. Release is synchronous in each domain as above.
+asynchronously. Any overlap of the two low periods counts, however short, such as the skew of a few
+hundred picoseconds when the chip top releases one reset and asserts the other in one write. The
+guard then forgets any owed beats and drops ``fm_req_valid``, even for a request that was waiting for
+``fm_req_ready``. The chip top therefore either resets the DRAM controller's read port with every
+overlap, so that it drops its own outstanding responses to this port at the same time, or keeps the
+two low periods apart. Release is synchronous in each domain as above.
 
 Test mode
 ---------
@@ -1137,7 +1157,8 @@ directly. It changes three things:
 
 Since the gated registers load in every cycle, the encoder does not code correctly in test mode. Its
 stream, its pixel timing and its frame-memory requests are not specified there, and after test mode
-frames are coded only after a core reset. ``scan_mode`` changes only while no frame is open and nothing
+frames are coded only after a core reset. In test mode the capture block sends no pixel with
+``pix_sof`` high, since the tokenizer's descriptors load in every cycle there. ``scan_mode`` changes only while no frame is open and nothing
 is owed to frame memory. The register ring, the publication, the status refresh and the pass-through
 have no clock gates and work as in the functional mode while ``scan_en`` is low, apart from the reset
 timing below. Edge 1 is the first edge of the domain's clock at which its reset pin is high.
@@ -1160,9 +1181,9 @@ timing below. Edge 1 is the first edge of the domain's clock at which its reset 
        up to and including edge 1, and takes beats owed from before the reset from edge 2 on.
    * - ``ring_rst_n`` rises
      - the ring logic leaves reset at edge 3, raises ``ring_in_ready`` at edge 4 and publishes its
-       defaults at edge 4, and the first byte can be taken at edge 5
+       defaults at edge 6, and the first byte can be taken at edge 5
      - the ring logic leaves reset at once, raises ``ring_in_ready`` at edge 1 and publishes its
-       defaults at edge 1, and the first byte can be taken at edge 2
+       defaults at edge 3, and the first byte can be taken at edge 2
    * - status refresh k
      - at ``core_clk`` edge 32k + 3
      - at ``core_clk`` edge 32k
@@ -1225,8 +1246,9 @@ the order is not specified and the stream is the same either way.
        disable it, so its pixels are dropped.
    * - stream stall at a tile or frame boundary
      - ``cs_valid``, ``cs_data``, ``cs_first`` and ``cs_last`` stay stable until taken. The emitter
-       stops reading tokens, the tokenizer stops at the start of the next tile whose buffer is not
-       free, and ``pix_ready`` falls within two tile times. No word is lost or changed.
+       stops reading tokens, and the tokenizer stops at the start of the next tile whose buffer is
+       not free: after a word starts to wait, it takes at most the rest of its tile and two more
+       tiles before ``pix_ready`` falls. No word is lost or changed.
    * - frame-memory stall (``fm_req_ready`` or ``fm_rsp_valid`` low) at a tile or frame boundary
      - The request stays offered and stable. A pixel is taken only when the window rows that the
        engines need for it are loaded, so ``pix_ready`` stays low until then. The stream is

@@ -268,7 +268,9 @@ row, so a row start costs no stall.
 
 Bank b holds pixels 2b and 2b+1 of every tile row at address slot * 16 + row. One access of all
 eight banks therefore reads or writes one whole tile row of one slot. A row is readable only once it
-has been written for the tile that its slot now holds, which row-valid bits per slot track. An engine
+has been written for the tile that its slot now holds, which a row count per slot and a valid bit per
+column of three slots track. A column's slots are handed on at a frame start and, for the column two
+tiles back, at a tile start, and turn valid when the new column's refill starts. An engine
 whose rows are not yet valid holds the pixel port not ready until they are.
 
 Bank schedule
@@ -455,8 +457,10 @@ Configuration crosses from ``ring_clk`` to ``core_clk`` as a held register bank 
 synchronized toggle, and status crosses back the same way. The configuration bank stays unchanged
 for two ring cycles (80 ns) after each toggle edge and the core captures it within four core cycles
 (30 ns). The status bank is refreshed every 32 core cycles (240 ns) and the ring side captures it
-within four ring cycles (160 ns). The crossings therefore need a ring period between 2 and 8 core
-periods, and 25 MHz against 133 MHz gives 5.3. Every path between the clocks, and from the two reset
+within four ring cycles (160 ns). The crossings therefore need a ring period between 2 and 7 core
+periods, and 25 MHz against 133 MHz gives 5.3. At 8 the ring side would take the status bank up to one
+core period (the bound on the crossing paths) and four ring periods after its toggle flips, 248.2 ns
+against the 240.6 ns for which it holds at 133 MHz. Every path between the clocks, and from the two reset
 inputs, is bounded to one core period, with hold not checked on them because the synchronizers
 decide the cycle. There is no other timing exception.
 
@@ -717,7 +721,8 @@ Drain
 
 After the last tile of a frame the stages advance with an empty tokenize stage, so the last word of
 a frame leaves within two tile times and 16 cycles (528 cycles) after its last pixel is accepted,
-even when no further pixels come. The testbench holds the workload and screen runs to this limit.
+even when no further pixels come, with ``cs_ready`` high since the previous frame started. The bound
+holds at any pixel rate. The testbench holds the workload and screen runs to this limit.
 
 Port timing
 -----------
@@ -831,7 +836,7 @@ takes the core period from ``CORE_PERIOD``. Each level's sign-off configuration 
 reads it from there, so the period is set in one place per level. ``make compare`` holds all three
 other final layouts to the 133 MHz grade's revision A.
 
-The ring clock is 6.0 core periods at 150 MHz, inside the 2 to 8 that the crossings need. The core
+The ring clock is 6.0 core periods at 150 MHz, inside the 2 to 7 that the crossings need. The core
 captures the configuration bank within four core cycles (27 ns) of the 80 ns it is held, and the
 status bank is refreshed every 32 core cycles (213 ns).
 
@@ -1502,6 +1507,38 @@ these runs, whose cases are named ``revb_*``:
        inside a palette tile
    * - ``test=revb_workload``
      - the workload's frames with ``PALETTE_EN`` set. Prints ``FIGURE pixels_per_cycle``.
+
+Sign-off takes twelve runs of a bench, so four more runs of the same testbench are the project's own:
+``make bench-more`` (part of ``make ci``) runs them on the sources of revision A, revision B, both
+changed designs and revision C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=window_handover``
+     - a previous-frame engine at (-16, 0) in frames of 4x1 tiles, each request's first beat 30 cycles
+       after it is taken. The last frame's first three tiles equal the frame two back moved 16
+       pixels, and its previous frame is unrelated, so no pixel of it may match.
+   * - ``test=window_timing``
+     - frames of 4x4 tiles whose tile rows repeat, with the (16, 0) engine and previous-frame engines
+       at (-6, 7) and (9, -3), then frames of 3x3 and 2x2 tiles with previous-frame engines at
+       (9, -15), (-16, 0) and others. Read latency 1 to 200 cycles and frame-memory stalls of up to
+       600 cycles at tile starts.
+   * - ``test=fetch_cut``
+     - frames of 5x2 tiles with previous-frame engines at (3, 12) and (16, -6), cut 6 pixels into
+       tile 6, once by an enabled frame without ``PREV_VALID`` and once, after a ring reset, by a
+       frame that the defaults disable. Every request must be a tile of the cut frame's previous
+       frame.
+   * - ``test=publish_ring_reset``
+     - ring resets alone between frames with the publication toggle low and with it high, where the
+       reset makes a toggle edge of its own
+
+``test=publish_test_mode``, the last run followed by the test-mode checks of ``test=test_mode``, is a
+listed miss: compiled by ``make bench-more`` its last stream word, which the sink holds in test mode,
+differs from the expected one, while the bench as sign-off compiles it passes. Its cause is not known.
 
 Sign-off is to cover both modes at the slow and fast corners with extracted parasitics, for revision
 A and revision B. The project's own scripts are to add the scan flush through every chain, a
