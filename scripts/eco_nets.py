@@ -35,8 +35,9 @@ WANTED = {
     "publish_load": {
         "anchor": (r"u_ring\.publish_bank\[0\]", "D"),
         "depth": 6,
-        "sources": ["u_ring.publish_pending", "u_ring.publish_flipped"],
-        "function": lambda v: v["u_ring.publish_pending"] and not v["u_ring.publish_flipped"],
+        "sources": ["u_ring.publish_pending", "u_ring.publish_flipped", "u_ring.publish_settle[1]"],
+        "function": lambda v: (v["u_ring.publish_pending"] and not v["u_ring.publish_flipped"]
+                               and not v["u_ring.publish_settle"]),
     },
     # The copy's registers load through clock gates, whose enables lie in no register's data cone
     "config_capture": {
