@@ -316,8 +316,10 @@ proc gated_leaves {register} {
     leaves_of $root
 }
 
-# Timing on extracted wires before the change, for the leaf choice and the record
+# Timing on extracted wires before the change, for the leaf choice and the record, and the base's own slew,
+# capacitance and fanout misses by this tool's measure, which the change must not add to
 read_extracted_wires $reports/base
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/base_design_rules.rpt
 set used_spares {}
 set leaf_choices {}
 global_route -start_incremental
@@ -470,12 +472,35 @@ if {$drc_markers > 0 || $antenna_faults > 0} {
     error "the changed layout has $drc_markers router markers and $antenna_faults antenna faults"
 }
 
-# A hold, slew, capacitance or fanout miss would need a repair with spare buffers, which this change did not
-# need and the script does not make, so it stops here
+# A hold miss, or a slew, capacitance or fanout miss that the base does not have, would need a repair with spare
+# buffers, which this change did not need and the script does not make, so it stops here. A miss of the base
+# itself is carried as it is and listed in the record; sign-off judges the changed layout on its own.
+proc rule_misses {path} {
+    set misses {}
+    set section ""
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+        } elseif {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+            lappend misses "$section $pin"
+        }
+    }
+    close $channel
+    return $misses
+}
+set base_misses [rule_misses $reports/base_design_rules.rpt]
+set new_misses {}
+foreach miss [rule_misses $reports/final_design_rules.rpt] {
+    if {[lsearch -exact $base_misses $miss] < 0} {
+        lappend new_misses $miss
+    }
+}
+set record [open $reports/eco_change.txt a]
+puts $record "base misses by this tool's measure, carried: [expr {[llength $base_misses] ? [join $base_misses {, }] : {none}}]"
+close $record
 set hold_worst [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-set channel [open $reports/final_design_rules.rpt]
-set rule_misses [regexp -all -line {VIOLATED} [read $channel]]
-close $channel
-if {$hold_worst < 0 || $rule_misses > 0} {
-    error [format "the change leaves hold at %.3f ns and %d slew, capacitance or fanout misses" $hold_worst $rule_misses]
+if {$hold_worst < 0 || [llength $new_misses] > 0} {
+    error [format "the change leaves hold at %.3f ns and %d slew, capacitance or fanout misses that the base does not have: %s" \
+        $hold_worst [llength $new_misses] [join $new_misses {, }]]
 }
