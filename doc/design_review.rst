@@ -81,7 +81,8 @@ coded as 68 tile rows (1088 lines).
      - Software publishes through ``COMMIT``. The ring side publishes its defaults after its own
        reset, and republishes its committed bank while the core holds no copy.
      - ``test=ring`` (core reset after 2 and 3 commits, ring reset after 3 and 4, both resets,
-       readback), ``test=reset_ring``
+       readback), ``test=reset_ring``, and ``test=publish_ring_reset`` of ``make bench-more`` (ring
+       resets with the toggle low and high, under ``publish_bank_held`` for every toggle edge)
    * - DR-09
      - One configuration copy serves stages holding tiles of two frames, so a change hits tiles
        already tokenized.

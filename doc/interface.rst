@@ -1030,19 +1030,19 @@ B + 48n, and tile row r occupies words B + 48n + 3r to B + 48n + 3r + 2. In the 
 row, pixel i (column i) occupies bits [24i+23:24i] in the ``pix_data`` format, and word 3r + k holds
 row bits [128k+127:128k].
 
-Every request reads one whole tile of the previous frame (address B + 48n, length 48), where B is
-``BASEb`` of the buffer b that the previous frame named. Requests are made only for frames with
-``PREV_VALID`` set and at least one enabled previous-frame engine whose offsets lie within -16 to 16.
-For each tile n of such a frame, in raster order, the window fetches its column: the tiles n - W, n
-and n + W that lie inside the frame. The columns of tiles 0 and 1 are requested once the frame is set
-up and that of tile n + 2 once tile n has started, so the first two columns of a tile row load while
-the row before ends, a frame one or two tiles wide reads some tiles twice, and under stalls a column
-can be requested after the frame's last pixel. The fetch of a frame stops when the core takes the
-next frame's pixel with ``pix_sof`` high or, with no frame open, first sees it at the port. A request
-then waiting for ``fm_req_ready`` stays offered until taken, and the frame's remaining columns are
-not requested, also when the frame was cut. The timing of the requests is otherwise free. At most four requests are outstanding, counting one that waits for
-``fm_req_ready``. Responses must come back in request order. While a request waits for
-``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay stable.
+Every request reads one whole tile of the previous frame (address B + 48n, length 48), where B is ``BASEb`` of
+the buffer b that the previous frame named. Requests are made only for frames with ``PREV_VALID`` set and at
+least one enabled previous-frame engine whose offsets lie within -16 to 16. For each tile n of such a frame,
+in raster order, the window fetches its column: the tiles n - W, n and n + W that lie inside the frame. The
+columns of tiles 0 and 1 are requested once the frame is set up and that of tile n + 2 once tile n has
+started, so the first two columns of a tile row load while the row before ends, a frame one or two tiles wide
+reads some tiles twice, and under stalls a column can be requested after the frame's last pixel. The fetch of
+a frame stops when the core takes the next frame's pixel with ``pix_sof`` high or, with no frame open, first
+sees it at the port. A request then waiting for ``fm_req_ready`` stays offered until taken, and the frame's
+remaining columns are not requested, also when the frame was cut. The timing of the requests is otherwise
+free. At most four requests are outstanding, counting one that waits for ``fm_req_ready``. Responses must come
+back in request order. While a request waits for ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay
+stable.
 
 ``fm_rsp_data`` goes straight into the window's refill registers, which load at the edge that takes
 the beat, and ``fm_rsp_valid`` goes straight into a register and the load enables of those registers.
@@ -1060,9 +1060,9 @@ in cycle c - 1. It sets it low when both of these hold, and high otherwise:
 
 While pixels issue, the current-tile write and the engine reads hold the banks for up to
 2 * ``NUM_ENGINES`` + 1 consecutive cycles of every 16, so ``fm_rsp_ready`` is low for at most that
-many cycles in a row, at any time. Because the ready is decided a cycle early, such a run ends with a cycle in
-which the banks are already free. When the controller leaves a cycle without a beat, a beat that
-would only have been the second of its row can be held back as well, and the shifted row phase can
+many cycles in a row, at any time. Because the ready is decided a cycle early, such a run ends with
+a cycle in which the banks are already free. When the controller leaves a cycle without a beat, a beat
+that would only have been the second of its row can be held back as well, and the shifted row phase can
 make a later beat wait for a whole run, so one missing beat can delay later beats by up to
 2 * ``NUM_ENGINES`` + 1 cycles. With three engines and a beat offered in every cycle, the port takes
 about 12 beats in every 16 cycles while pixels issue, and one beat a cycle while none issue.
@@ -1157,11 +1157,12 @@ directly. It changes three things:
 
 Since the gated registers load in every cycle, the encoder does not code correctly in test mode. Its
 stream, its pixel timing and its frame-memory requests are not specified there, and after test mode
-frames are coded only after a core reset. In test mode the capture block sends no pixel with
-``pix_sof`` high, since the tokenizer's descriptors load in every cycle there. ``scan_mode`` changes only while no frame is open and nothing
-is owed to frame memory. The register ring, the publication, the status refresh and the pass-through
-have no clock gates and work as in the functional mode while ``scan_en`` is low, apart from the reset
-timing below. Edge 1 is the first edge of the domain's clock at which its reset pin is high.
+frames are coded only after a core reset. In test mode the capture block sends no pixel with ``pix_sof``
+high, since the tokenizer's descriptors load in every cycle there. ``scan_mode`` changes only while no
+frame is open and nothing is owed to frame memory. The register ring, the publication, the status refresh
+and the pass-through have no clock gates and work as in the functional mode while ``scan_en`` is low,
+apart from the reset timing below. Edge 1 is the first edge of the domain's clock at which its reset pin
+is high.
 
 .. list-table::
    :header-rows: 1

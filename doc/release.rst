@@ -1,6 +1,179 @@
 ==========================
-Privas-SCC release 1.5
+Privas-SCC release 1.6
 ==========================
+
+Release 1.6 mends three faults of the RTL, lays all seven levels of release 1.5 out again from the mended RTL, and
+corrects the specification where it was false of the design or left a case open. It hands the same seven levels
+to chip integration: ``privas_scc`` and ``privas_scc_revb`` at 133 MHz, ``privas_scc_150`` and
+``privas_scc_revb_150`` at 150 MHz, the changed ``privas_scc_eco1`` and ``privas_scc_revb_eco1``, and revision C,
+``privas_scc_revc``. Outlines, pins, SRAM places and grids are those of release 1.5; every layout is new.
+
+Release commit
+==============
+
+The release commit is the one that lands this file with the full record of run 030 (``runs/030-release.rst``).
+Run 030 started ``make signoff`` on a clean checkout of ``1d493fa``, the RTL change. Its four base levels were laid
+out and signed off there. Its changed levels stopped twice in the metal-only change and once in sign-off, and the
+checkout was fast-forwarded to each fix (``393459a``, ``f71ab08``, ``3747bbf``); the changed levels and revision C
+then ran their steps of the recipe on the same build. The commits between change the metal-only change's
+scripts, the changed levels' configurations, the bench's further runs, ``signoff/pending`` and documents, none an
+input of a base level's layout stage. The release runs ran at ``00a3b22``; the commits after it record the
+figures and change documents only. Release 1.5 is commit ``67ea739``, release 1.4 ``3642f71`` (sources
+``8576b17``), release 1.3 ``bb110f4``, release 1.2 ``003ba8d``, release 1.1 ``c1410f0`` and release 1.0
+``6815144``.
+
+What changed from 1.5
+=====================
+
+* RTL, one change (``1d493fa``):
+
+  * ``scc_window.sv``: a valid bit per group of three window slots. A frame start hands every group on, and the
+    start of tile k hands on the group of column k - 2 to column k + 2; a group turns valid at its column's
+    ``item_go`` unless it has been handed beyond that column by then. An engine is ready, and
+    ``read_of_written_row`` holds, only on rows of a valid group. Before, a group's rows counted until its next
+    column's ``item_go``, so the first rows of a frame or of a tile row could be read from the tile that the slot
+    held before (a match against the frame two back; a stream that depended on memory timing).
+  * ``scc_ingest.sv`` and ``scc_window.sv``: every frame request (the next frame's pixel with ``pix_sof`` taken,
+    or seen at the port with no frame open) stops the window's fetch at once; a request already offered stays
+    offered until taken, and the frame's remaining columns are not requested. Before, the fetch went on until the
+    next frame's set-up and built addresses from that frame's base and size.
+  * ``scc_ring.sv``: a two-bit ``publish_settle`` blocks the publication bank's load while the ring logic is in
+    reset and at the first two ``ring_clk`` edges after it, and the defaults load at the third (edge 6 after
+    ``ring_rst_n`` rises, edge 3 in test mode; edge 4 and edge 1 before). ``publish_bank_held`` covers every
+    toggle edge, a ring reset's included. Before, the bank took the staged registers at every edge of a ring
+    reset, right after the toggle edge that the reset makes.
+
+* Testbench: the held copies of ``tb/privas_scc_tb.sv`` and ``tb/scc_tb_frame_memory.sv``, taken unchanged. The
+  held ``CACHE_OFF`` testbench patches apply to them with fuzz 2 in one hunk. ``make bench-more`` adds four runs of
+  the same testbench on every revision's sources, one listed miss beside them, and ``make ci`` runs it.
+* Metal-only change: ``scripts/eco_nets.py`` proves the bank's new load function; ``eco/cache_off.tcl`` stops on
+  a slew, capacitance or fanout miss that the base does not have, and records the base's own. The changed levels'
+  configurations name the spares that the change took on the new bases.
+* Specification: ``doc/interface.rst`` (frame memory fetch and its stop, the cut frame's pixel, ``FRAMES`` and
+  ``STATUS`` bit 0, publication, the defaults' edge, both resets, test mode, the stream stall's bound, the first
+  header after a core reset, the previous frame's fields), ``doc/integration.rst`` (ring period 2 to 7 core
+  periods, both resets, ``COMMIT`` while ``core_clk`` runs, the first header's number, clock arrivals and the
+  standalone example of run 030), ``doc/plan.rst`` (ring period, drain bound, the window's valid bits, the
+  bench's further runs).
+* ``signoff/pending``: revision A at 150 MHz meets the overflow target and its row goes; revision B at 150 MHz's
+  row gives run 030's figures.
+
+Verdicts
+========
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout with an empty build folder and an empty home,
+finished by its own recipe's steps after the fixes above (run 030). Then ``signoff run signoff/LEVEL.toml
+--release`` ran for each level on that build, four side by side and then three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - with ``--record``
+     - ``--release``
+     - comparison
+     - timing model, slow / fast
+   * - ``privas_scc``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - reference
+     - MODEL PASS, 2.3 / 1.5 ps
+   * - ``privas_scc_revb``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 3.9 / 3.1 ps
+   * - ``privas_scc_150``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 3.6 / 2.4 ps
+   * - ``privas_scc_revb_150``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 2.3 / 1.6 ps
+   * - ``privas_scc_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 2.3 / 1.5 ps
+   * - ``privas_scc_revb_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 3.9 / 3.2 ps
+   * - ``privas_scc_revc``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - its own outline, not compared
+     - MODEL PASS, 4.8 / 1.6 ps
+
+The project's checks passed on all seven: scan flush through every chain, the four-state reset run, the floorplan
+and scan check, the clock report at 2% of the period, the carried grid and final shapes of the three levels on
+revision A's floorplan, revision C's pin check, and the changed levels' mask layers (8 layers, Via1 to Metal5).
+``runs/signoff.csv`` holds run 030's recorded figures of all seven levels. The README's tables give each level's
+figures.
+
+The function
+============
+
+``make bench-more`` on the RTL before the change (release 1.5's RTL with the held testbench) and after it:
+
+.. code-block:: text
+
+   run                   before (67ea739)                                after (1d493fa), A, B, A and B changed, C
+   window_handover       FAIL: frame 2 tile 0 differs; its pixel 0      PASS
+                         decodes as d3d262 for ca750b
+   window_timing         FAIL: frame 8 tile 0 differs                    PASS
+   fetch_cut             FAIL: request 00000c90, a tile of no buffer     PASS
+   publish_ring_reset    PASS with release 1.5's assertion; FAIL with    PASS
+                         the assertion of 1d493fa alone (at 21.06 us)
+   publish_test_mode     listed miss: its last word, held by the sink    listed miss, the same word
+                         in test mode, differs
+
+The bench as sign-off compiles it (Verilator) passes ``publish_test_mode`` on both, seeds 1 to 4, and the
+simulator's Verilator mode fails it on both, so the miss does not come from the change. Its cause is not known.
+With the assertion of ``1d493fa`` alone in release 1.5's RTL, four of sign-off's twelve runs fail as well
+(``reset_core``, ``reset_ring``, ``ring``, ``test_mode``), at ring resets with the toggle high.
+
+Extra DRC rules
+===============
+
+``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core) was started on run
+030's layouts of A and A 150 at 01:13 and of the other five at 01:50; ``runs/030-release.rst`` gives what they
+reached.
+
+Hand-off views
+==============
+
+``make views`` with ``RUN=`` each of the seven levels (all run in run 030) writes each level's views to
+``build/<level>/views/``, as in release 1.5.
+
+Open items
+==========
+
+* Revision B at 150 MHz: 284 gcell edges over the adjusted capacity at the first global route and 240 after
+  repair, each with free tracks, most in the middle row's street between the cache and bank 6 where the
+  configuration buses from the ring node cross to the ingest. The mended RTL moved this level's global placement:
+  the engines and the rotator went from the west half to the east, the builder and the tokenizer the other way,
+  and the ring node from the south-west to the south middle, with the same floorplan, flow and settings (2 and 5
+  edges in release 1.5). The detailed route ended with no marker and sign-off passed. ``signoff/pending`` holds it.
+* The changed designs' farthest loads are 251 um (A) and 526 and 424 um (B) from their spares, against 150 um
+  in the plan; the four new registers of each are not scanned.
+* Revision C's bands hold 76.9% and 76.4% against the ceiling of 78%; its choice loop takes 56.8% of the period
+  at placement (45.0% in release 1.5, at most 70%).
+* ``test=publish_test_mode`` (above).
+* The fetch of a frame one or two tiles wide reads some tiles twice, and under stalls a column can be requested
+  after the frame's last pixel (``doc/interface.rst``, Frame memory); both are as specified.
+* The locked bench's limits on cut frames and ``COMMIT``, CR-03, CR-06 and the ``rtl`` check's random-simulation
+  points are as in release 1.5 (below). Revision B's base list still has no ``test=cut_frame``, and revision C's no
+  ``test=workload``.
+* Not run: the kit's density deck (the block carries no fill). The kit's extra DRC rules: see Extra DRC rules
+  above.
+
+Release 1.5
+===========
 
 Release 1.5 adds revision C, ``privas_scc_revc`` at 133 MHz: revision B's function with ``CACHE_OFF`` in its RTL,
 on a smaller outline (2,268.96 x 1,160.46 um, 2.633 mm2 of die against the base's 2.814 mm2) with every bus in bit
@@ -10,7 +183,7 @@ order along its edge. The six levels of release 1.4 stay as they are and are reb
 extra DRC rules now ran on the final layouts of the two changed levels and of revision C, with no marker.
 
 Release commit
-==============
+--------------
 
 The release commit is the one that lands this file with the full record of run 028 (``runs/028-release.rst``)
 and of run 029, the extra DRC rules on revision C (``runs/029-revc-extra-rules.rst``).
@@ -24,7 +197,7 @@ commit ``3642f71`` (sources ``8576b17``, run 025), release 1.3 ``bb110f4``, rele
 ``c1410f0`` and release 1.0 ``6815144``.
 
 What changed from 1.4
-=====================
+---------------------
 
 * Revision C (``doc/plan.rst``, section Revision C; review rows RC-01 to RC-03): sources made as revision B's
   changed design's, its run list that design's with ``test=cut_frame`` and without ``test=workload``, the
@@ -49,7 +222,7 @@ What changed from 1.4
   to 029, and the README's third table.
 
 Verdicts
-========
+--------
 
 ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout, with an empty build folder and an empty
 home (run 028). The kernel killed revision B's 150 MHz sign-off for memory while the four base levels were signed
@@ -108,7 +281,7 @@ mask layers. The recorded figures of the six released levels in ``runs/signoff.c
 value; revision C's rows are new.
 
 Revision C
-==========
+----------
 
 Figures from run 028 (sign-off's recording run and the layout's reports); ``runs/026-revc-floorplan.rst`` and
 ``runs/027-revc-closure.rst`` give how the floorplan was reached.
@@ -138,7 +311,7 @@ Figures from run 028 (sign-off's recording run and the layout's reports); ``runs
    function             bench PASS (12 runs), lines 99.6%, branches 98.7%, mutants 27 of 30 and 19 of 20
 
 Extra DRC rules
-===============
+---------------
 
 ``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core):
 
@@ -153,14 +326,14 @@ revision C's layout again on a new machine from ``de92c52`` and ran the rules on
 (``make signoff-revc``) passed with every recorded figure equal to run 028's (``runs/029-revc-extra-rules.rst``).
 
 Hand-off views
-==============
+--------------
 
 ``make views`` with ``RUN=`` each of the seven levels (all run in run 028) writes each level's views to
 ``build/<level>/views/``, as in release 1.4. Revision C's abstract has its own outline and its 596 signal pins
 in bit order (``doc/integration.rst``, section Revision C).
 
 Open items
-==========
+----------
 
 * Revision C's outline sits 16,963 um2 under the limit, and its bands hold 77.1% and 76.6% against the ceiling
   of 78%, so revision C has little room for more logic on this outline.

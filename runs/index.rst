@@ -318,3 +318,16 @@ the files beside this one.
      - as run 026
      - 0, and 0 of the kit's extra rules
      - 1,152,385 (C)
+   * - 030
+     - ``1d493fa`` to ``00a3b22``
+     - release 1.6: the RTL mends of the window, the fetch and the publication on all seven levels from a clean
+       checkout, and the release runs
+     - 43,503 (A), 48,889 (B), 42,772 (A 150), 48,549 (B 150), 48,684 (C), spares apart
+     - +1.229 (A), +0.975 (B), +0.337 (A 150), +0.481 (B 150), +0.435 (A changed), +0.974 (B changed),
+       +1.111 (C)
+     - 0
+     - +0.034 (A), +0.036 (B), +0.046 (A 150), +0.031 (B 150), +0.034 (A changed), +0.036 (B changed),
+       +0.029 (C)
+     - 2 / 1 (A), 1 / 3 (B), 0 / 0 (A 150), 284 / 240 (B 150), 0 / 0 (C)
+     - 0
+     - 1,046,433 (A), 1,155,793 (B), 1,051,171 (A 150), 1,165,536 (B 150), 1,153,494 (C)
