@@ -140,9 +140,19 @@ With the assertion of ``1d493fa`` alone in release 1.5's RTL, four of sign-off's
 Extra DRC rules
 ===============
 
-``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core) was started on run
-030's layouts of A and A 150 at 01:13 and of the other five at 01:50; ``runs/030-release.rst`` gives what they
-reached.
+``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core) on run 030's layouts:
+
+.. code-block:: text
+
+   privas_scc             0 markers, 862 rules, 6,071 s
+   privas_scc_150         0 markers, 862 rules, 6,002 s
+   privas_scc_revb        0 markers, 862 rules, 5,938 s
+   privas_scc_revb_150    0 markers, 862 rules, 5,937 s
+   privas_scc_revc        0 markers, 862 rules, 5,783 s
+   privas_scc_eco1        not run: started, and stopped at 02:21 when the machine ran short of memory
+   privas_scc_revb_eco1   not run: the same
+
+The changed levels' layouts are their bases' with new wires on Via1 to Metal5 (31 and 33 nets).
 
 Hand-off views
 ==============
@@ -169,8 +179,8 @@ Open items
 * The locked bench's limits on cut frames and ``COMMIT``, CR-03, CR-06 and the ``rtl`` check's random-simulation
   points are as in release 1.5 (below). Revision B's base list still has no ``test=cut_frame``, and revision C's no
   ``test=workload``.
-* Not run: the kit's density deck (the block carries no fill). The kit's extra DRC rules: see Extra DRC rules
-  above.
+* Not run: the kit's density deck (the block carries no fill), and the kit's extra DRC rules on the two changed
+  levels' layouts (above).
 
 Release 1.5
 ===========

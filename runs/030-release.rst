@@ -157,4 +157,19 @@ Extra DRC rules
 
 ``make extra-rules-LEVEL`` (sign-off's ``drc`` check with the kit's extra rules, one core each) started on A and
 A 150 at 01:13 and on B at 01:18. B's run was stopped at 01:33, when the machine had 5 GB left with three release
-runs and the landing test on it, and started again at 01:50 with B 150, C and the two changed levels.
+runs and the landing test on it, and started again at 01:50 with B 150, C and the two changed levels. At 02:21
+the seven KLayout runs held about 43 GB and the machine had 2 GB left, so the two changed levels' runs were
+stopped; the five others went on and ended between 02:53 and 03:28.
+
+.. code-block:: text
+
+   privas_scc             0 markers, 862 rules, 6,071 s   gds/wires and gds/cells passed
+   privas_scc_150         0 markers, 862 rules, 6,002 s   the same
+   privas_scc_revb        0 markers, 862 rules, 5,938 s   the same
+   privas_scc_revb_150    0 markers, 862 rules, 5,937 s   the same
+   privas_scc_revc        0 markers, 862 rules, 5,783 s   the same
+   privas_scc_eco1        stopped, not run
+   privas_scc_revb_eco1   stopped, not run
+
+Sign-off's verdict of these runs is SIGNOFF PARTIAL, as for every ``--only`` run: only ``drc`` ran, the SRAMs are
+black boxes to it, and density was not checked (the block carries no fill). The marker databases hold no item.

@@ -329,5 +329,5 @@ the files beside this one.
      - +0.034 (A), +0.036 (B), +0.046 (A 150), +0.031 (B 150), +0.034 (A changed), +0.036 (B changed),
        +0.029 (C)
      - 2 / 1 (A), 1 / 3 (B), 0 / 0 (A 150), 284 / 240 (B 150), 0 / 0 (C)
-     - 0
+     - 0, and 0 of the kit's extra rules on A, B, A 150, B 150 and C
      - 1,046,433 (A), 1,155,793 (B), 1,051,171 (A 150), 1,165,536 (B 150), 1,153,494 (C)
