@@ -34,7 +34,7 @@
  
  
  def build(case):
-@@ -332,7 +334,7 @@
+@@ -329,7 +331,7 @@
          record = [int(values[name]) & 0xFFFFFFFF for name in FRAME_FIELDS]
          record += [0] * (FRAME_REGISTERS - len(record))
          record += registers_of(entry["registers"])
@@ -43,7 +43,7 @@
          record += [0] * (FRAME_WORDS - len(record))
          frame_lines += ["%08x" % value for value in record]
          pixels += model.pixel_stream(entry["pixels"], width, height)[:values["pixel_count"]]
-@@ -830,9 +832,81 @@
+@@ -943,9 +945,81 @@
      return case
  
  
@@ -228,9 +228,9 @@
      palette_answers(failures)
 --- a/tb/privas_scc_tb.sv
 +++ b/tb/privas_scc_tb.sv
-@@ -317,6 +317,9 @@
-       if (i == 0) begin
-         frame_memory.start_frame(frame_field(f, FRAME_REFILL) != 0, frame_field(f, FRAME_REFILL_BASE), count / 256);
+@@ -319,6 +319,9 @@
+                                  (frame_field(f, FRAME_WIDTH) == 0 ? 1 : frame_field(f, FRAME_WIDTH))
+                                  * (frame_field(f, FRAME_HEIGHT) == 0 ? 1 : frame_field(f, FRAME_HEIGHT)));
          sof_presented_cycle[f] = core_cycle;
 +        if (core_cycle - commit_cycle < 100)
 +          $display("note %0t: frame %0d: pix_sof offered %0d core cycles after the last COMMIT was taken", $time, f,
@@ -238,7 +238,7 @@
        end
        send_pixel(pixel_data[offset + i], i == 0, buffer, accepted);
        if (!accepted) return;
-@@ -325,6 +328,7 @@
+@@ -327,6 +330,7 @@
        frame_last_cycle[f] = core_cycle;
        if (i == 0) begin
          frame_first_cycle[f] = core_cycle;
@@ -246,7 +246,7 @@
          if (frame_count <= 20)
            $display("note %0t: frame %0d starts at cycle %0d (%0d cycles after the previous pixel)", $time, f, core_cycle,
                     core_cycle - last_pixel_cycle);
-@@ -349,6 +353,31 @@
+@@ -351,6 +355,31 @@
      pix_sof <= #DRIVE_DELAY 0;
    endtask
  
@@ -278,7 +278,7 @@
    // Register programming for a frame, published before its first pixel
    int writes_done = 0;
  
-@@ -714,6 +743,7 @@
+@@ -716,6 +745,7 @@
      int idle = 0;
      int words = sink.words_received;
      int coded_last = 0;
@@ -286,7 +286,7 @@
      logic [7:0] value;
  
      // Whole stream of the last session
-@@ -764,6 +794,14 @@
+@@ -766,6 +796,14 @@
  
      if (sink.mismatches != 0) $display("note: %0d stream words differ from the expected stream", sink.mismatches);
  

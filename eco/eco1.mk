@@ -48,10 +48,8 @@ bench-eco1: eco1-src
 ci: bench-eco1
 
 # Patched copies
-# Folders $(2) and the model are copied into $(1), then patched by $(3) and by $(4) where that exists. The RTL
-# patch applies without fuzz, as for revision B. The testbench patch is a held copy made before the held
-# testbench sized a frame's refills by its width and height, and its first hunk, whose context holds that line,
-# applies with fuzz 2, one line lower than before; the hunks that needed fuzz are listed in $(1)/tb_patch.log.
+# Folders $(2) and the model are copied into $(1), then patched by $(3) and by $(4) where that exists. Both
+# patches apply without fuzz, as for revision B, so that a moved line stops the build instead of landing elsewhere.
 define patched_copy
 	rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/patched
 	mkdir -p $(1)/model
@@ -59,8 +57,7 @@ define patched_copy
 	cp model/*.py $(1)/model/
 	patch -p1 -F0 -s --no-backup-if-mismatch -d $(1) < $(3)
 	@if [ -f $(4) ]; then \
-	   patch -p1 -F2 --no-backup-if-mismatch -d $(1) < $(4) > $(1)/tb_patch.log || { cat $(1)/tb_patch.log; exit 1; }; \
-	   grep -i 'fuzz' $(1)/tb_patch.log | sed 's/^/note: $(notdir $(4)): /' || true; \
+	   patch -p1 -F0 -s --no-backup-if-mismatch -d $(1) < $(4); \
 	 else \
 	   echo "note: no $(4), so the testbench and the model are copied unchanged"; \
 	 fi
