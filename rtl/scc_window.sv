@@ -504,12 +504,14 @@ module scc_window
           fetch_state <= FETCH_IDLE;
         end
       endcase
-      // The next frame's request stops the fetch of this frame's columns before its values change. A request
-      // already offered stays offered until taken.
+      // The next frame's request stops the fetch of this frame's columns before its values change. A request that
+      // the guard does not take at this edge is withdrawn, so every request still owed for the frame is counted in
+      // group_pending before the next frame starts, and the next frame's sequencer starts with no request offered.
+      // The guard keeps one that it has taken until the port takes it.
       if (frame_stop) begin
         fetch_state <= FETCH_IDLE;
         address_step <= '0;
-        req_valid <= req_valid && !request_accept;
+        req_valid <= 1'b0;
       end
       if (frame_start) begin
         fetch_state <= frame_fetch ? FETCH_ITEM : FETCH_IDLE;
@@ -674,6 +676,12 @@ module scc_window
                                     && row_count[bank_address[7:4]] == {1'b0, bank_address[3:0]};
   endproperty
   assert property (bank_write_scheduled);
+
+  // A frame's fetch starts with no request of the frame before still offered to the guard
+  property no_request_at_frame_start;
+    @(posedge clk) disable iff (!rst_n) frame_start |-> !req_valid;
+  endproperty
+  assert property (no_request_at_frame_start);
 
   // A beat taken for the window always has a register, since pending is reloaded only once written
   property beat_has_room;
