@@ -182,13 +182,13 @@ function:
 
 # Further runs of the bench, beside the twelve of each level's sign-off: the cases of MORE_RUNS on the sources of
 # revision A, revision B, the two changed designs and revision C (the 150 MHz levels share A's and B's), each
-# compiled once with the kit's SRAM models and tb/scc_tb_cells.sv. A run passes only with the line BENCH PASS and
-# no ERROR line, failed assertion or crash. MORE_MISSES are listed misses: they run and are reported, and do not
-# stop the target. publish_test_mode is publish_ring_reset followed by the bench's test-mode checks; here its last
-# stream word, which the sink holds in test mode, differs from the expected one, while the bench as sign-off
-# compiles it passes the same case.
+# compiled once with the kit's SRAM models, tb/scc_tb_cells.sv and the frame-memory request monitor
+# tb/scc_tb_fetch_monitor.sv. A run passes only with the line BENCH PASS and no ERROR line, failed assertion or
+# crash. MORE_MISSES are listed misses: they run and are reported, and do not stop the target. publish_test_mode
+# is publish_ring_reset followed by the bench's test-mode checks; here its last stream word, which the sink holds in
+# test mode, differs from the expected one, while the bench as sign-off compiles it passes the same case.
 include tools/bench.mk
-MORE_RUNS := window_handover window_timing fetch_cut publish_ring_reset
+MORE_RUNS := window_handover window_timing fetch_cut fetch_stop fetch_stop_commit publish_ring_reset
 MORE_MISSES := publish_test_mode
 MORE_LEVELS := privas_scc privas_scc_revb privas_scc_eco1 privas_scc_revb_eco1 privas_scc_revc
 MORE_DIR := build/bench_more
@@ -205,7 +205,7 @@ bench-more-privas_scc_revc: revc-src
 
 $(addprefix bench-more-,$(MORE_LEVELS)): bench-more-%:
 	@rm -rf $(MORE_DIR)/$* && mkdir -p $(MORE_DIR)/$*
-	@{ printf '%s\n' $(SRAM_MODELS) tb/scc_tb_cells.sv; \
+	@{ printf '%s\n' $(SRAM_MODELS) tb/scc_tb_cells.sv tb/scc_tb_fetch_monitor.sv; \
 	   python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	     $(call design_of,$*); } > $(MORE_DIR)/$*/files.f
 	@$(call build_bench,$(MORE_DIR)/$*,$(MORE_DIR)/$*/files.f) || \

@@ -714,6 +714,49 @@ def case_fetch_cut(num_engines):
     return case
 
 
+def case_fetch_stop(num_engines):
+    """Frames of 3x2 tiles with one previous-frame engine at (16, 0), which reads the column before the tile's, so a
+    frame's last column is requested for no tile of that frame. Frame-memory stalls of up to 2,000 cycles at tile
+    starts and at every frame start hold a request of the last column at the port while the next one waits behind
+    it when the next frame starts. Each frame shows the one before moved 16 pixels east, so every tile but those
+    of column 0 matches its reference throughout."""
+    rng = random.Random(45)
+    case = Case("fetch_stop", num_engines, latency_min=20, latency_max=20,
+                boundary_stalls=STALL_MEMORY_TILE, boundary_stall_cycles=4000, timeout_us=8000)
+    width, height = 3, 2
+    cfg = config(width, height, [(16, 0)] + [None] * (num_engines - 1), base0=0x00019F0, base1=0x01008A0)
+    pixels = random_pixels(rng, width, height)
+    case.frame(pixels, 0, cfg)
+    pixels = random_pixels(rng, width, height)
+    for f in range(1, 40):
+        case.frame(pixels, f & 1, cfg, commit=0)
+        moved = scrolled(pixels, [(0, 16 * height, 16, 0)], rng)
+        for y in range(16 * height):
+            for x in range(16):
+                moved[y][x] = (rng.randrange(256), rng.randrange(256), rng.randrange(256))
+        pixels = moved
+    return case
+
+
+def case_fetch_stop_commit(num_engines):
+    """Frames of 6x1 tiles whose engine 0 alternates between (0, 16), which no tile of a one-row frame offers, so
+    such a frame fetches its columns without waiting for them, and (0, 0), each frame's registers committed while
+    the frame before runs. A frame under (0, 0) repeats the one before it, so every pixel matches its reference.
+    Frame-memory stalls of up to 4,000 cycles at tile starts."""
+    rng = random.Random(46)
+    case = Case("fetch_stop_commit", num_engines, latency_min=20, latency_max=20,
+                boundary_stalls=STALL_MEMORY_TILE, boundary_stall_cycles=4000, timeout_us=8000)
+    width, height = 6, 1
+    ahead = config(width, height, [(0, 16)] + [None] * (num_engines - 1), base0=0x0001A50, base1=0x01007E0)
+    same = config(width, height, [(0, 0)] + [None] * (num_engines - 1), base0=0x0001A50, base1=0x01007E0)
+    pixels = random_pixels(rng, width, height)
+    for f in range(40):
+        if f % 2 == 0:
+            pixels = random_pixels(rng, width, height)
+        case.frame(pixels, f & 1, same if f % 2 else ahead, overlap=1 if f > 0 else 0)
+    return case
+
+
 def publish_ring_reset(name, num_engines, test_mode):
     """Ring resets alone between frames with the publication toggle low and high. The defaults' publication after a
     ring reset leaves the toggle high and each COMMIT flips it, so the reset after one COMMIT finds it low and the
@@ -745,8 +788,8 @@ def case_publish_test_mode(num_engines):
     return publish_ring_reset("publish_test_mode", num_engines, True)
 
 
-MORE_CASES = [case_window_handover, case_window_timing, case_fetch_cut, case_publish_ring_reset,
-              case_publish_test_mode]
+MORE_CASES = [case_window_handover, case_window_timing, case_fetch_cut, case_fetch_stop, case_fetch_stop_commit,
+              case_publish_ring_reset, case_publish_test_mode]
 
 
 # Revision B
