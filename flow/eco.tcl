@@ -37,8 +37,22 @@ proc worst_slacks {} {
     list $setup $hold $shift_hold
 }
 
+# Slew and load against their limits, worst over both corners
+# The timer gives a net under case analysis no transition, so scan_en's hold is lifted for the check, as for the
+# repair at placement, which builds scan_en's fanout tree. The fraction of the limit left at the worst pin.
+proc design_rule_slack {} {
+    unset_case_analysis [get_ports scan_en]
+    set slew [sta::max_slew_check_slack_limit]
+    set load [sta::max_capacitance_check_slack_limit]
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "slew %.1f%% and load %.1f%% under their limits at the worst pins, with scan_en's hold lifted" \
+        [expr {100 * $slew}] [expr {100 * $load}]]
+    expr {min($slew, $load)}
+}
+
 read_extracted_wires $reports/eco
 lassign [worst_slacks] setup hold shift_hold
+set rules [design_rule_slack]
 
 # Clock gates with late or early branches
 # The tree builder hangs a clock gate about where a register would hang, but the gate and the buffers behind it
@@ -107,9 +121,13 @@ puts [format "clock gates with a branch over %.2f ns before the mean: %d" $gate_
 # The wires are extracted at sign-off's RC corners, so the margins cover only what still differs: each corner
 # timed alone at sign-off, and the wires that the repair itself changes. Cells that the repair adds or resizes
 # are placed next to their old places, and only their nets are routed again.
+# The scan enable tree, built at placement, can end over the slew limit on the routed wires (nine pins of revision A
+# up to 0.079 ns over 2.507 ns at the slow corner), so slew and load are repaired to rule_margin under the limits.
 set setup_target 0.25
 set hold_margin 0.03
-if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || [llength $late_gates] || [llength $early_gates]} {
+set rule_margin 0.05
+if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || $rules < $rule_margin
+    || [llength $late_gates] || [llength $early_gates]} {
     global_route -start_incremental
     foreach gate $late_gates {
         set clock_pin [$gate findITerm CLK]
@@ -146,14 +164,18 @@ if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || [llength
     repair_timing -setup -setup_margin $setup_target -max_utilization $max_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
 
-    # Delay cells that hold repair puts right at an SRAM pin can break the pin's slew limit
-    repair_design
+    # Slew and load, the scan enable tree's included; delay cells that hold repair puts right at an SRAM pin can
+    # break the pin's slew limit
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin [expr {100 * $rule_margin}] -cap_margin [expr {100 * $rule_margin}]
+    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     global_connect
     read_extracted_wires $reports/eco
     worst_slacks
+    design_rule_slack
 }
 file delete {*}[glob -nocomplain $reports/eco.*.spef]
 
