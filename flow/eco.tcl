@@ -59,7 +59,10 @@ set rules [design_rule_slack]
 # add up to half a nanosecond. On extracted wires such a branch can end more than 2% of the period after the
 # registers' mean, the clock report's bound. A gate whose latest register lies over gate_lateness_limit after the
 # mean at the slow corner is moved one level up the tree, onto the input net of the buffer that drives it, where
-# that net has room under the fanout limit.
+# that net has room under the fanout limit and a driver at least as strong as that buffer. On a weaker driver the
+# move delays the whole branch below it: in run 031 a gate of revision C moved from a leaf of sg13g2_buf_16 onto a
+# net of sg13g2_buf_4, and registers behind another gate on that leaf then ended 0.276 ns after the mean, where
+# the latest had been 0.147 ns after it.
 # The builder also hangs some gates on early leaves to make up for that delay, and such a branch can end as far
 # before the mean (u_ingest.frame_number, 0.159 ns, once the refill and capture registers were gated). A gate
 # whose earliest register lies over the same limit before the mean gets one buffer in front of its clock pin.
@@ -73,6 +76,15 @@ proc register_arrival {iterm} {
         return ""
     }
     expr {($early + $late) / 2}
+}
+
+# Drive strength of a buffer by its name's last number (sg13g2_buf_16: 16), 0 for any other cell
+proc drive_strength {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
+        return $strength
+    }
+    return 0
 }
 
 proc gated_registers {gate} {
@@ -136,6 +148,11 @@ if {$setup < $setup_target || min($hold, $shift_hold) < $hold_margin || $rules <
         if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
         set upper [[[$driver getInst] findITerm A] getNet]
         if {[llength [$upper getITerms]] > $fanout_limit} continue
+        set upper_driver [$upper getFirstOutput]
+        if {$upper_driver eq "NULL" || [drive_strength [$upper_driver getInst]] < [drive_strength [$driver getInst]]} {
+            puts "clock gate [$gate getName] left on [$net getName]: the net above has a weaker driver"
+            continue
+        }
         $clock_pin disconnect
         $clock_pin connect $upper
         foreach changed [list $net $upper] {

@@ -95,12 +95,12 @@ from = ["u_ring.publish_bank"]
 to = ["u_ring.core_config"]
 reason = "held at least two ring cycles (80 ns) after every toggle edge, which the assertion publish_bank_held in rtl/scc_ring.sv checks in every bench run; the core captures it within four core cycles (30 ns)"
 
-# CACHE_OFF's bit of the held bank, ring_clk to core_clk, held by spare_05_flop_1 and captured into the copy by
-# spare_05_flop_0 (named in the change's record, build/*/layout/reports/eco_change.txt)
+# CACHE_OFF's bit of the held bank, ring_clk to core_clk, held by spare_04_flop_1 and captured into the copy by
+# spare_02_flop_1 (named in the change's record, build/*/layout/reports/eco_change.txt)
 [[crossing]]
 scheme = "qualified"
-from = ["spare_05_flop_1"]
-to = ["spare_05_flop_0"]
+from = ["spare_04_flop_1"]
+to = ["spare_02_flop_1"]
 reason = "loaded with the rest of the bank by publish_load and held at least two ring cycles after every toggle edge (assertion publish_bank_held); the copy takes it on the same capture as the rest of the bank"
 
 # Core copy flag, core_clk to ring_clk
