@@ -1037,12 +1037,15 @@ in raster order, the window fetches its column: the tiles n - W, n and n + W tha
 columns of tiles 0 and 1 are requested once the frame is set up and that of tile n + 2 once tile n has
 started, so the first two columns of a tile row load while the row before ends, a frame one or two tiles wide
 reads some tiles twice, and under stalls a column can be requested after the frame's last pixel. The fetch of
-a frame stops when the core takes the next frame's pixel with ``pix_sof`` high or, with no frame open, first
-sees it at the port. A request then waiting for ``fm_req_ready`` stays offered until taken, and the frame's
-remaining columns are not requested, also when the frame was cut. The timing of the requests is otherwise
-free. At most four requests are outstanding, counting one that waits for ``fm_req_ready``. Responses must come
-back in request order. While a request waits for ``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay
-stable.
+a frame stops at the edge after the one that takes the next frame's pixel with ``pix_sof`` high or, when that
+pixel waits at the port with no frame open, at the edge after the first one at which it waits so: in either case
+no later than the edge after the one that takes it. After the stop edge the port presents at most one more
+request of the stopped frame: the one then waiting for ``fm_req_ready`` or, when none waits, one that it first
+presents at the stop edge itself. That request stays offered until ``fm_req_ready`` takes it, also when the frame
+was cut; no other request of the stopped frame follows, and the next frame's first request comes only after it
+has been taken. The timing of the requests is otherwise free. At most four requests are outstanding, counting
+one that waits for ``fm_req_ready``. Responses must come back in request order. While a request waits for
+``fm_req_ready``, ``fm_req_addr`` and ``fm_req_len`` stay stable.
 
 ``fm_rsp_data`` goes straight into the window's refill registers, which load at the edge that takes
 the beat, and ``fm_rsp_valid`` goes straight into a register and the load enables of those registers.

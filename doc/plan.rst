@@ -270,8 +270,12 @@ Bank b holds pixels 2b and 2b+1 of every tile row at address slot * 16 + row. On
 eight banks therefore reads or writes one whole tile row of one slot. A row is readable only once it
 has been written for the tile that its slot now holds, which a row count per slot and a valid bit per
 column of three slots track. A column's slots are handed on at a frame start and, for the column two
-tiles back, at a tile start, and turn valid when the new column's refill starts. An engine
-whose rows are not yet valid holds the pixel port not ready until they are.
+tiles back, at a tile start, and turn valid when the new column's refill starts. A column's
+refill starts only once every request already made for its slots has been written. When the next
+frame stops the fetch, a request that has not reached the port's register is dropped, and one that
+has is still written into its slot, so the next frame's refill starts with none of the old frame's
+requests left to make. An engine whose rows are not yet valid holds the pixel port not ready until
+they are.
 
 Bank schedule
 -------------
@@ -1508,9 +1512,12 @@ these runs, whose cases are named ``revb_*``:
    * - ``test=revb_workload``
      - the workload's frames with ``PALETTE_EN`` set. Prints ``FIGURE pixels_per_cycle``.
 
-Sign-off takes twelve runs of a bench, so four more runs of the same testbench are the project's own:
+Sign-off takes twelve runs of a bench, so six more runs of the same testbench are the project's own:
 ``make bench-more`` (part of ``make ci``) runs them on the sources of revision A, revision B, both
-changed designs and revision C.
+changed designs and revision C. There the bench also holds a monitor of frame-memory requests
+(``tb/scc_tb_fetch_monitor.sv``): after a frame's fetch stops, a request new at the port is either new at
+the stop edge or a tile of the frame whose fetch has started since, and the stop comes no later than the
+edge after the one that takes the pixel with ``pix_sof``.
 
 .. list-table::
    :header-rows: 1
@@ -1532,6 +1539,15 @@ changed designs and revision C.
        tile 6, once by an enabled frame without ``PREV_VALID`` and once, after a ring reset, by a
        frame that the defaults disable. Every request must be a tile of the cut frame's previous
        frame.
+   * - ``test=fetch_stop``
+     - 40 frames of 3x2 tiles with one previous-frame engine at (16, 0), which reads the column before
+       the tile's, so no tile of a frame waits for its last column, and frame-memory stalls of up to
+       4,000 cycles at tile starts, which hold a request of that column at the port while the next
+       waits behind it as the next frame starts. Each frame shows the one before moved 16 pixels east.
+   * - ``test=fetch_stop_commit``
+     - 40 frames of 6x1 tiles whose engine 0 alternates between (0, 16), which no tile of a one-row
+       frame offers, and (0, 0), each committed while the frame before runs. A frame under (0, 0)
+       repeats the one before, so every pixel matches its reference. Stalls as in ``fetch_stop``.
    * - ``test=publish_ring_reset``
      - ring resets alone between frames with the publication toggle low and with it high, where the
        reset makes a toggle edge of its own
