@@ -285,7 +285,7 @@ two ``sg13g2_sdfrbpq_1``, a ``sg13g2_mux2_1``, a ``sg13g2_xor2_1``, a ``sg13g2_a
 and a ``sg13g2_tiehi``. The islands stand in rows on the edges of the entropy band (y = 163.9 and
 351.8 um) and on the edges and middle of the window band (y = 689.3, 855.1 and 1,020.8 um), in ten
 columns from x = 59.8 to 2,311.2 um that include the two street centres, and five more in the edge
-columns beside the macro rows. Every other standard cell has an island within 175 um (run 030). The spares are
+columns beside the macro rows. Every other standard cell has an island within 176 um (run 031). The spares are
 named ``spare_NN_KIND`` in the netlist. Their inputs are tied, their outputs are open, and the flops
 take no clock, so they draw only leakage. A chip-top flow must keep them as they are: they have no
 load, and a tool that removes cells without loads would take the base's spares away.
@@ -302,7 +302,7 @@ timing model, the parasitics and the GDS's metal differ. The 150 MHz grade has n
 The change costs eight masks on each revision: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
 Metal5. Via1's Metal1 landings fall on the cells' own pins, so the Metal1 mask is unchanged, and
 nothing below it moves. ``make masks-LEVEL BASE_LEVEL=BASE`` lists the layers from the two GDS files
-(``scripts/mask_layers.py``), and runs/ records the shapes of each (run 030). The four new registers
+(``scripts/mask_layers.py``), and runs/ records the shapes of each (run 031). The four new registers
 are not in a scan chain, so the changed designs have four flops less scan coverage than their bases.
 
 Revision C
@@ -374,7 +374,7 @@ the north and south edges the same on the 0.48 um grid, as in the base. Revision
 (``make views RUN=privas_scc_revc``) has its outline, the 596 signal pins (105 on Metal2, 194 on Metal3,
 105 on Metal4 and 192 on Metal5) with their antenna values, obstructions on Metal1 to Metal5 and the
 TopMetal1 supply straps as ``VDD`` and ``VSS``, as the other levels'. Its timing model matched its flat
-timing within 4.8 ps (``make check-model``, run 030). Its port budgets are the base's, and its clock
+timing within 3.1 ps (``make check-model``, run 031). Its port budgets are the base's, and its clock
 arrivals at the port registers are in its standalone constraints. It carries the same 55 islands of
 spare cells, at the places its bands give.
 
@@ -495,11 +495,11 @@ differ from the block's own file:
 * Port budgets count from the clock pins. The block counts each budget from the mean clock arrival at
   its registers, so the script adds that arrival to input delays and subtracts it from output
   delays. The ``-max`` figures take the slow corner's arrival and the ``-min`` figures the fast
-  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.795`` and their 0 ns becomes
-  ``-min 0.797`` (revision A at 150 MHz, run 030).
+  corner's. For example, the pixel inputs' 3.0 ns becomes ``-max 4.806`` and their 0 ns becomes
+  ``-min 0.796`` (revision A at 150 MHz, run 031).
 
 The arrivals are measured on the routed layout under the block's own constraints, with each corner's
-parasitics, and are the same in both modes. Release 1.6 (run 030):
+parasitics, and are the same in both modes. Release 1.7 (run 031):
 
 .. list-table::
    :header-rows: 1
@@ -508,25 +508,25 @@ parasitics, and are the same in both modes. Release 1.6 (run 030):
      - ``core_clk``, slow / fast (ns)
      - ``ring_clk``, slow / fast (ns)
    * - A, 133 MHz (``privas_scc``)
-     - 1.980 / 0.866
-     - 0.765 / 0.321
+     - 1.882 / 0.837
+     - 0.774 / 0.320
    * - B, 133 MHz (``privas_scc_revb``)
-     - 1.854 / 0.845
-     - 0.789 / 0.333
+     - 1.893 / 0.814
+     - 0.768 / 0.319
    * - A, 150 MHz (``privas_scc_150``)
-     - 1.795 / 0.797
-     - 1.023 / 0.443
+     - 1.806 / 0.797
+     - 1.069 / 0.463
    * - B, 150 MHz (``privas_scc_revb_150``)
-     - 1.893 / 0.834
-     - 0.757 / 0.318
+     - 1.867 / 0.848
+     - 0.750 / 0.316
 
 Note that each figure holds at its own corner only, and read at the other corner it is off by the change in
 arrival (about 1.0 ns for ``core_clk``). Timing the flat layout with ``privas_scc.sdc`` at the slow corner
-therefore shows hold misses at inputs that the block's own constraints don't have: 279 in revision A at 133 MHz,
-the worst -0.754 ns at ``pix_data[22]``, 207 in revision B (worst -0.527 ns at ``fm_rsp_valid``), 212 in
-revision A at 150 MHz (-0.570 ns at ``fm_rsp_data[74]``) and 252 in revision B at 150 MHz (-0.605 ns at
-``fm_rsp_valid``). At the fast corner no port misses hold (all from ``model_check/flat_*.txt`` of ``make
-check-model``, run 030).
+therefore shows hold misses at inputs that the block's own constraints don't have: 181 in revision A at 133 MHz,
+the worst -0.644 ns at ``pix_data[12]``, 227 in revision B (worst -0.548 ns at ``pix_data[22]``), 186 in
+revision A at 150 MHz (-0.520 ns at ``pix_valid``) and 264 in revision B at 150 MHz (-0.649 ns at
+``fm_rsp_data[92]``). At the fast corner no port misses hold (all from ``model_check/flat_*.txt`` of ``make
+check-model``, run 031).
 
 Timing model
 ------------

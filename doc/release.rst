@@ -1,6 +1,165 @@
 ==========================
-Privas-SCC release 1.6
+Privas-SCC release 1.7
 ==========================
+
+Release 1.7 mends one fault of the window's fetch in the RTL and lays all seven levels of release 1.6 out again
+from the mended RTL. It hands the same seven levels to chip integration: ``privas_scc`` and ``privas_scc_revb`` at
+133 MHz, ``privas_scc_150`` and ``privas_scc_revb_150`` at 150 MHz, the changed ``privas_scc_eco1`` and
+``privas_scc_revb_eco1``, and revision C, ``privas_scc_revc``. Outlines, pins, SRAM places and grids are those of
+release 1.6; every layout is new.
+
+Release commit
+==============
+
+The release commit is the one that lands this file with the full record of run 031 (``runs/031-release.rst``).
+Run 031 started ``make signoff`` on a clean checkout of ``026576d``, the RTL change. The new layouts needed two
+fixes of the ECO stage (``990411e``, ``931742e``) and the changed levels' configurations the names of the spares
+that the metal-only change took; the checkout was fast-forwarded to each, and the recipe's steps ran again on the
+same build from the stage that changed. The commits between change the bench's further runs, the layout's ECO
+stage, the changed levels' configurations, ``signoff/pending`` and documents. The release runs ran at
+``ace56c0``; the commits after it record the figures and change documents only. Release 1.6 is commit
+``d9b0767``, release 1.5 ``67ea739``, release 1.4 ``3642f71`` (sources ``8576b17``), release 1.3 ``bb110f4``,
+release 1.2 ``003ba8d``, release 1.1 ``c1410f0`` and release 1.0 ``6815144``.
+
+What changed from 1.6
+=====================
+
+* RTL, one change (``026576d``): in ``scc_window.sv`` the next frame's request, which stops the fetch, also
+  withdraws a request that the frame-memory guard does not take at that edge. So every request still owed for the
+  stopped frame is counted before the next frame starts, its column's refill waits for the owed rows of its slots,
+  and the next frame's sequencer starts with no request offered. A new assertion, ``no_request_at_frame_start``,
+  holds the last. Before, a request offered while the guard held the port's waiting one stayed offered across the
+  next frame's start, and the new frame's sequencer counted it as its own band row when the guard took it: that
+  row of the new frame's first column was never requested, and the engines waited for it for ever or read the
+  stopped frame's tile in its slot (a match against the frame two back).
+* Specification: ``doc/interface.rst``, Frame memory, states at the port which requests of a stopped frame can
+  still be presented (at most one: the one waiting for ``fm_req_ready`` at the stop edge or one first presented at
+  that edge), that it stays offered until taken, and that the next frame's first request follows it; the stop
+  edge comes no later than the edge after the one that takes the next frame's pixel with ``pix_sof``.
+  ``doc/plan.rst`` gives the window's rule and the bench's further runs.
+* Testbench: ``make bench-more`` adds ``test=fetch_stop`` and ``test=fetch_stop_commit`` and a monitor of the
+  frame-memory requests around each fetch stop (``tb/scc_tb_fetch_monitor.sv``). The held ``CACHE_OFF``
+  testbench patches of both revisions are taken as made again against the held testbench, and apply without
+  fuzz; the changed designs' testbench and model are the same as before.
+* Layout, ECO stage (``flow/eco.tcl``): slew and load are measured with ``scan_en``'s hold lifted, since the
+  timer gives a net under case analysis no transition, and repaired to 5% under their limits when a pin is
+  closer (revision A's scan-enable tree ended 0.079 ns over the slow corner's slew limit at nine pins). A late
+  clock gate moves up the tree only onto a net whose driver is at least as strong as the one it leaves (revision
+  C's moved gate slowed its old leaf to 0.276 ns after the mean).
+* The changed levels' configurations name the spares that the change took on the new bases.
+* ``signoff/pending``: revision B at 150 MHz's row gives run 031's figures; revision C's overflow before the
+  detailed route is a new row (below).
+
+Verdicts
+========
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout with an empty build folder and an empty home,
+finished by its own recipe's steps after the fixes above (run 031). Then ``signoff run signoff/LEVEL.toml
+--release`` ran for each level on that build, four side by side and then three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - with ``--record``
+     - ``--release``
+     - comparison
+     - timing model, slow / fast
+   * - ``privas_scc``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - reference
+     - MODEL PASS, 7.5 / 1.9 ps
+   * - ``privas_scc_revb``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 8.4 / 2.2 ps
+   * - ``privas_scc_150``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 2.6 / 2.5 ps
+   * - ``privas_scc_revb_150``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 3.9 / 1.7 ps
+   * - ``privas_scc_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 7.5 / 1.9 ps
+   * - ``privas_scc_revb_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (31 passed)
+     - COMPARE PASS
+     - MODEL PASS, 8.5 / 2.3 ps
+   * - ``privas_scc_revc``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - its own outline, not compared
+     - MODEL PASS, 3.1 / 3.1 ps
+
+Every figure of each release run equals its recording run's (``report.json``, all figures but run times).
+
+The project's checks passed on all seven: scan flush through every chain, the four-state reset run, the floorplan
+and scan check, the clock report at 2% of the period, the carried grid and final shapes of the three levels on
+revision A's floorplan, revision C's pin check, and the changed levels' mask layers (8 layers, Via1 to Metal5).
+``runs/signoff.csv`` holds run 031's recorded figures of all seven levels. The README's tables give each level's
+figures.
+
+The function
+============
+
+``make bench-more`` on the window of release 1.6 and on ``026576d``:
+
+.. code-block:: text
+
+   run                  release 1.6's window (0df315c), all five sources          026576d, all five sources
+   fetch_stop           FAIL: a request of the stopped frame new at the port      PASS
+                        in the next frame (monitor), then no pixel taken for
+                        60,000 cycles
+   fetch_stop_commit    FAIL: a RAW tile 0 where a CODED one was expected          PASS
+   the four runs of 1.6 PASS                                                       PASS
+   publish_test_mode    listed miss                                                listed miss, the same word
+
+Hand-off views
+==============
+
+``make views`` with ``RUN=`` each of the seven levels (all run in run 031) writes each level's views to
+``build/<level>/views/``, as in release 1.6.
+
+Open items
+==========
+
+* Revision C at global route: 268 gcell edges over the adjusted capacity at the first route and 251 after repair,
+  against at most 7, none over the full capacity, each with free tracks, in the cache row's streets. The new
+  netlist moved the global placement: the engines and the rotator went to the east half, the tokenizer and the
+  builder to the west. The detailed route ended with no marker and sign-off passed. No floorplan change was judged
+  in this run; ``signoff/pending`` holds it.
+* Revision B at 150 MHz: 93 and 65 edges (284 and 240 in release 1.6), most in the middle rows' west edge column
+  beside the cache. ``signoff/pending`` holds it.
+* Revision B at 133 MHz went into the detailed route with 8 gcell edges over the adjusted capacity at the first
+  route and after repair (1 and 3 in release 1.6); no target applies to it.
+* The changed designs' spares lie up to 526 um from their farthest loads in both (514 um for A's bank bit),
+  against 150 um in the plan; the four new registers of each are not scanned.
+* Revision C's bands hold 76.0% and 77.2% against the ceiling of 78%, its choice loop 45.9% of the period (at
+  most 70%), and its clock report's worst register lies 0.146 ns off the mean against 0.150 ns.
+* Revision A's mutants: 26 of 30, the target, with run 007's timing-only survivor in the window's fetch drawn
+  again.
+* ``test=publish_test_mode`` stays a listed miss; ``test=stalls`` of sign-off's list fails in the same way when
+  compiled by ``make bench-more``'s command and passes in sign-off (``runs/031-release.rst``).
+* Carried from release 1.6: the locked bench's limits on cut frames and ``COMMIT``, CR-03, CR-06 and the ``rtl``
+  check's random-simulation points (2 of about 39,400 compare points on B, B 150, B changed and C, in
+  ``u_builder.length_count``; A, A 150 and A changed prove every point); revision B's base list without ``test=cut_frame`` and revision C's without
+  ``test=workload``; ``publish_bank_held`` cannot see a ring reset's toggle edge that a flip in the same ring period
+  cancels.
+* Not run: the kit's density deck (the block carries no fill), and the kit's extra DRC rules on release 1.7's
+  layouts (last run on release 1.6's layouts of A, B, A 150, B 150 and C, run 030).
+
+Release 1.6
+===========
 
 Release 1.6 mends three faults of the RTL, lays all seven levels of release 1.5 out again from the mended RTL, and
 corrects the specification where it was false of the design or left a case open. It hands the same seven levels
@@ -9,7 +168,7 @@ to chip integration: ``privas_scc`` and ``privas_scc_revb`` at 133 MHz, ``privas
 ``privas_scc_revc``. Outlines, pins, SRAM places and grids are those of release 1.5; every layout is new.
 
 Release commit
-==============
+--------------
 
 The release commit is the one that lands this file with the full record of run 030 (``runs/030-release.rst``).
 Run 030 started ``make signoff`` on a clean checkout of ``1d493fa``, the RTL change. Its four base levels were laid
@@ -23,7 +182,7 @@ figures and change documents only. Release 1.5 is commit ``67ea739``, release 1.
 ``6815144``.
 
 What changed from 1.5
-=====================
+---------------------
 
 * RTL, one change (``1d493fa``):
 
@@ -59,7 +218,7 @@ What changed from 1.5
   row gives run 030's figures.
 
 Verdicts
-========
+--------
 
 ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean checkout with an empty build folder and an empty home,
 finished by its own recipe's steps after the fixes above (run 030). Then ``signoff run signoff/LEVEL.toml
@@ -116,7 +275,7 @@ revision A's floorplan, revision C's pin check, and the changed levels' mask lay
 figures.
 
 The function
-============
+------------
 
 ``make bench-more`` on the RTL before the change (release 1.5's RTL with the held testbench) and after it:
 
@@ -138,7 +297,7 @@ With the assertion of ``1d493fa`` alone in release 1.5's RTL, four of sign-off's
 (``reset_core``, ``reset_ring``, ``ring``, ``test_mode``), at ring resets with the toggle high.
 
 Extra DRC rules
-===============
+---------------
 
 ``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core) on run 030's layouts:
 
@@ -155,13 +314,13 @@ Extra DRC rules
 The changed levels' layouts are their bases' with new wires on Via1 to Metal5 (31 and 33 nets).
 
 Hand-off views
-==============
+--------------
 
 ``make views`` with ``RUN=`` each of the seven levels (all run in run 030) writes each level's views to
 ``build/<level>/views/``, as in release 1.5.
 
 Open items
-==========
+----------
 
 * Revision B at 150 MHz: 284 gcell edges over the adjusted capacity at the first global route and 240 after
   repair, each with free tracks, most in the middle row's street between the cache and bank 6 where the

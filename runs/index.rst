@@ -331,3 +331,16 @@ the files beside this one.
      - 2 / 1 (A), 1 / 3 (B), 0 / 0 (A 150), 284 / 240 (B 150), 0 / 0 (C)
      - 0, and 0 of the kit's extra rules on A, B, A 150, B 150 and C
      - 1,046,433 (A), 1,155,793 (B), 1,051,171 (A 150), 1,165,536 (B 150), 1,153,494 (C)
+   * - 031
+     - ``026576d`` to ``ace56c0``
+     - release 1.7: the mended window fetch on all seven levels from a clean checkout, two fixes of the ECO
+       stage, and the release runs
+     - 42,944 (A), 48,538 (B), 42,845 (A 150), 48,737 (B 150), 48,778 (C), spares apart
+     - +0.911 (A), +0.968 (B), +0.396 (A 150), +0.374 (B 150), +0.911 (A changed), +0.967 (B changed),
+       +0.769 (C)
+     - 0
+     - +0.032 (A), +0.031 (B), +0.038 (A 150), +0.031 (B 150), +0.034 (A changed), +0.032 (B changed),
+       +0.042 (C)
+     - 0 / 0 (A), 8 / 8 (B), 0 / 0 (A 150), 93 / 65 (B 150), 268 / 251 (C)
+     - 0 (main deck); extra rules not run
+     - 1,049,082 (A), 1,163,992 (B), 1,048,594 (A 150), 1,163,847 (B 150), 1,156,771 (C)
