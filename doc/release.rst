@@ -152,9 +152,9 @@ Open items
   compiled by ``make bench-more``'s command and passes in sign-off (``runs/031-release.rst``).
 * Carried from release 1.6: the locked bench's limits on cut frames and ``COMMIT``, CR-03, CR-06 and the ``rtl``
   check's random-simulation points (2 of about 39,400 compare points on B, B 150, B changed and C, in
-  ``u_builder.length_count``; A, A 150 and A changed prove every point); revision B's base list without ``test=cut_frame`` and revision C's without
-  ``test=workload``; ``publish_bank_held`` cannot see a ring reset's toggle edge that a flip in the same ring period
-  cancels.
+  ``u_builder.length_count``; A, A 150 and A changed prove every point); revision B's base list without
+  ``test=cut_frame`` and revision C's without ``test=workload``; ``publish_bank_held`` cannot see a ring reset's
+  toggle edge that a flip in the same ring period cancels.
 * Not run: the kit's density deck (the block carries no fill), and the kit's extra DRC rules on release 1.7's
   layouts (last run on release 1.6's layouts of A, B, A 150, B 150 and C, run 030).
 
