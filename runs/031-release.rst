@@ -201,3 +201,5 @@ Pictures: ``doc/images/layout.png`` and ``doc/images/layout_revc.png`` (``make p
 Landing test
 ------------
 
+``.ci/run`` on a clean clone of ``b07e898`` with ``../shared`` beside it and an empty home: exit 0 in 566 s
+(``make bench-more``: 30 BENCH-MORE PASS and the 5 listed misses of ``test=publish_test_mode``).
