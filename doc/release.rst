@@ -28,10 +28,7 @@ What changed from 1.6
   withdraws a request that the frame-memory guard does not take at that edge. So every request still owed for the
   stopped frame is counted before the next frame starts, its column's refill waits for the owed rows of its slots,
   and the next frame's sequencer starts with no request offered. A new assertion, ``no_request_at_frame_start``,
-  holds the last. Before, a request offered while the guard held the port's waiting one stayed offered across the
-  next frame's start, and the new frame's sequencer counted it as its own band row when the guard took it: that
-  row of the new frame's first column was never requested, and the engines waited for it for ever or read the
-  stopped frame's tile in its slot (a match against the frame two back).
+  holds the last. The fault that this mends, and the runs that show it, are in ``runs/031-release.rst``.
 * Specification: ``doc/interface.rst``, Frame memory, states at the port which requests of a stopped frame can
   still be presented (at most one: the one waiting for ``fm_req_ready`` at the stop edge or one first presented at
   that edge), that it stays offered until taken, and that the next frame's first request follows it; the stop

@@ -5,6 +5,18 @@ The RTL change ``026576d`` mends one fault of the window's fetch (``doc/release.
 two new runs failing before it and passing after it, lays all seven levels out again from it with the flow of
 release 1.6 and two fixes of the ECO stage that the new layouts called for, and signs them off.
 
+The fault
+---------
+
+In release 1.6 (and 1.5), a request that the window offered while the frame-memory guard held the port's waiting
+request stayed offered when the next frame's request stopped the fetch, and across the next frame's start. The
+window counts a request for its slot group only when the guard takes it, so the new frame's first column found
+nothing owed, cleared its slots' counts and turned valid, and its sequencer, finding the old request still
+offered, counted it as its own band row when the guard took it. That row of the new column was never requested:
+the engines waited for it for ever, or read the stopped frame's tile that the old request's beats wrote into the
+same slot (a match against the frame two back, and a RAW tile where a CODED one was due). At the port, a second
+request of the stopped frame could follow the one that was waiting.
+
 Bench before and after
 ----------------------
 
