@@ -121,6 +121,23 @@ The function
    the four runs of 1.6 PASS                                                       PASS
    publish_test_mode    listed miss                                                listed miss, the same word
 
+Extra DRC rules
+===============
+
+``make extra-rules-LEVEL`` (the kit's extra rules, sign-off's ``drc`` check only, one core) on run 031's layouts,
+six side by side:
+
+.. code-block:: text
+
+   privas_scc             0 markers, 862 rules, 5,574 s
+   privas_scc_150         0 markers, 862 rules, 5,556 s
+   privas_scc_revb        0 markers, 862 rules, 5,945 s
+   privas_scc_revb_150    0 markers, 862 rules, 5,957 s
+   privas_scc_eco1        0 markers, 862 rules, 5,576 s
+   privas_scc_revc        0 markers, 862 rules, 5,794 s
+   privas_scc_revb_eco1   not run: left out so that the six runs stayed within the machine's memory (41 GB of
+                          47 GB in use at the peak)
+
 Hand-off views
 ==============
 
@@ -152,8 +169,8 @@ Open items
   ``u_builder.length_count``; A, A 150 and A changed prove every point); revision B's base list without
   ``test=cut_frame`` and revision C's without ``test=workload``; ``publish_bank_held`` cannot see a ring reset's
   toggle edge that a flip in the same ring period cancels.
-* Not run: the kit's density deck (the block carries no fill), and the kit's extra DRC rules on release 1.7's
-  layouts (last run on release 1.6's layouts of A, B, A 150, B 150 and C, run 030).
+* Not run: the kit's density deck (the block carries no fill), and the kit's extra DRC rules on B changed's layout
+  (above).
 
 Release 1.6
 ===========

@@ -204,7 +204,10 @@ Every figure of each release run equals its recording run's (``report.json``, al
 ``rtl`` check rests 2 of about 39,400 compare points on 20,000 random cycles on B, B 150, B changed and C
 (``u_builder.length_count``); A, A 150 and A changed prove every point.
 
-Not run: the kit's extra DRC rules on these layouts, and the density deck.
+The kit's extra DRC rules (``make extra-rules-LEVEL``, 862 rules, one core each), six side by side from 07:30 at
+``ace56c0``: 0 markers on A (5,574 s), A 150 (5,556 s), B (5,945 s), B 150 (5,957 s), A changed (5,576 s) and C
+(5,794 s). B changed's was left out so that the runs stayed within the machine's memory (41 GB of 47 GB in use at
+the peak). Not run: the density deck (the block carries no fill).
 
 Pictures: ``doc/images/layout.png`` and ``doc/images/layout_revc.png`` (``make picture``, ``make revc-picture``),
 ``runs/images/density.png`` and ``runs/images/density_revc.png``, revision A's and revision C's placed density in

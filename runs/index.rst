@@ -342,5 +342,5 @@ the files beside this one.
      - +0.032 (A), +0.031 (B), +0.038 (A 150), +0.031 (B 150), +0.034 (A changed), +0.032 (B changed),
        +0.042 (C)
      - 0 / 0 (A), 8 / 8 (B), 0 / 0 (A 150), 93 / 65 (B 150), 268 / 251 (C)
-     - 0 (main deck); extra rules not run
+     - 0, and 0 of the kit's extra rules on A, B, A 150, B 150, A changed and C
      - 1,049,082 (A), 1,163,992 (B), 1,048,594 (A 150), 1,163,847 (B 150), 1,156,771 (C)
